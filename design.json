@@ -85,7 +85,7 @@
   },
   "goal": {
     "figure": "bench_block_cycles",
-    "claimed": 20
+    "claimed": 16
   },
   "lineage": {
     "kind": "own",
