@@ -20,3 +20,17 @@ count-cells:
 	    COUNT_STAGE=$$stage $(call layout,scripts/count_cells.tcl) 2>&1 | grep -E '^count:|rror' || exit 1; \
 	done
 	@cat $(BUILD)/reports/cell_count.csv
+
+# Power of the signed-off layout by unit and kind, from a whole sign-off run's parasitics and workload
+POWER_RUN ?= build/signoff/stabilizer
+
+.PHONY: power-breakdown sram-access-count
+
+power-breakdown:
+	$(call logged,POWER_DEF=$(POWER_RUN)/layout/final.def POWER_SPEF=$(POWER_RUN)/parasitics/tt_025C_1v80.spef \
+	    POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_PORTS_SDC=$(POWER_RUN)/power/ports.sdc \
+	    POWER_OUT=$(BUILD)/power_breakdown $(call layout,scripts/power_breakdown.tcl),power_breakdown)
+
+# SRAM accesses and unused reads on the sustained workload
+sram-access-count:
+	$(call logged,SRAM_COUNT_BUILD=$(BUILD)/sram_access_count sh scripts/sram_access_count.sh,sram_access_count)
