@@ -73,8 +73,9 @@ Data flow
      - Four-phase request and acknowledge on ``reg_clk``, registers on
        ``clk``.
    * - Field and strip memory
-     - Ten ``sram_256x32`` wrappers, each with its own port registers and
-       read-data flop.
+     - Ten ``sram_256x32`` wrappers, each with its own port registers,
+       read-data flop and a clock gate that clocks the macro only in the
+       cycles that access it.
 
 Motion search
 -------------
@@ -435,6 +436,13 @@ field, so the dilation unit and the upsampler must restart their fields
 with ``rst_n``. The ``reg_clk`` side runs on. A register transfer that the
 core reset cuts is described in the interface description.
 
+The field and strip memories are not cleared, and their contents are
+undefined after a core reset. A reset that asserts while an access is under
+way can cut the macro's clock pulse short and write a word that no request
+named. Nothing uses such a word, since the pass-through field that follows
+the reset uses none of the data that it reads, and rewrites the field and
+strip words before the next field reads them.
+
 Register-port reset (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -641,11 +649,40 @@ spacing.
 Each register and clock gate hangs on the tap nearest to it along the band,
 and the tree builder builds the rest of the tree from the four taps. It
 balances the branches behind the clock gates against the free registers,
-and every gate on ``clk`` is the strongest gate cell (``sdlclkp_4``). The
-clock pin of each SRAM has a buffer beside it, fed from the tree net within
-150 um whose arrival comes closest to the mean arrival at its wrapper's port
-registers and read-data flops. ``reg_clk`` has its own small tree behind a
-root buffer at its pin.
+and every gate on ``clk`` is the strongest gate cell (``sdlclkp_4``).
+``reg_clk`` has its own small tree behind a root buffer at its pin.
+
+The clock pin of each SRAM is driven by its wrapper's macro clock gate,
+which the clock stage turns into an ``sdlclkp_4`` and stands beside the
+pin. The gate is fed from the tree net within 150 um (300 um where none
+stands that near) whose arrival, plus the gate's own delay, comes closest
+to the mean arrival at the wrapper's other registers. It passes an edge
+only in a cycle in which the wrapper's request register holds a read or a
+write. The macro gates its word lines, precharge, sense amplifiers and
+write drivers with the registered chip select, but its clock buffer and
+its 46 port-0 input flops switch on every edge, selected or not. At ten
+engines and on the sustained workload a field macro is selected in about
+9% of the cycles and a strip macro in about 25%. ``dout0`` keeps its value
+while the clock stands, and the read-data flop takes it only after a read.
+In ``shift`` mode ``scan_en`` opens the gate.
+
+The macro's typical view charges 9.6 pJ on each clock edge, whatever the
+chip select, so sign-off credits the gate with about 13.5 mW. A simulation
+of the macro's own port-0 control and input flops on the kit's netlist, in
+deselected cycles with the typical models, gave about 5.4 pJ a cycle with
+0.2 pF of clock wire, which puts the saving nearer 3.8 mW. Both figures are
+estimates, since the macro has only a typical view, and the IR-drop
+analysis still takes the 5 mW a macro that the specification sets.
+
+After a read, ``dout0`` holds only until the macro's next clock rise, and
+the view has no arc for that change. The read-data flop of a read that is
+followed at once by another access takes ``dout0`` at that same edge, so
+its clock must not arrive later than ``clk0`` by more than the macro's
+delay from the rise to a change at ``dout0``. The clock stage sets
+``clk0`` near the mean arrival of the wrapper's registers, and
+``make check-clocks`` reports the offset of each SRAM clock pin from its
+port registers. The macro's delay from the rise is not characterized, so
+this margin is not checked.
 
 .. list-table:: Clock tree at ss_100C_1v60, late arrival with derate, routed
    :header-rows: 1
@@ -668,14 +705,41 @@ root buffer at its pin.
 
 The gates of the window's columns and of the blend each drive 256 or 384
 registers over about 200 x 500 um, and their trees set the depth, so the
-tree builder delays the free registers to match them. The registers spread
-over about 0.32 ns at the slow corner, and the slew at every register clock
-pin stays under 150 ps there. The port budgets count from the mean
-clock arrival at the registers, so the registers on port paths must stay
-within 3% of the period or 500 ps of that mean, as sign-off allows with
-macros.
+tree builder delays the free registers to match them. The port budgets
+count from the mean clock arrival at the registers, so the registers on
+port paths must stay within 3% of the period or 500 ps of that mean, as
+sign-off allows with macros.
 
 At ss_100C_1v60 a path has 12.5 ns less 0.375 ns of uncertainty, about
 0.5 ns of data-path derate and 0.25 ns of clock-path derate, 1.25 ns of
 scan flop clock-to-output and setup and about 0.3 ns of skew, which leaves
 about 9.8 ns of logic and wire per stage.
+
+Clock slew aim
+~~~~~~~~~~~~~~
+
+Sign-off holds the slew at every register clock pin to 150 ps at
+tt_025C_1v80. The tree is built and timed at ss_100C_1v60, where the same
+net switches slower. On the routed layout of release 1.0 the slew at a
+register clock pin was 1.34 to 1.79 times as large at ss as at tt (median
+1.63), and at the output of a tree cell 1.52 to 2.03 times. An aim of
+200 ps at ss therefore keeps every register clock pin under 150 ps at tt
+even at the smallest ratio seen, and about 25 ps under it at the median.
+
+The registers themselves need less. For every 100 ps of clock slew a scan
+flop's clock-to-output grows by about 46 ps at ss and 17 ps at ff, its
+setup time falls by 17 to 28 ps at ss, and its hold time grows by 15 to
+23 ps at ss and 1 to 10 ps at ff. Between the 80 to 100 ps at which the
+release 1.0 tree clocked most registers and 200 ps, a register-to-register
+path loses 32 to 35 ps of setup slack at ss, and hold at ff moves by a
+few picoseconds either way, since the longer clock-to-output of the
+launching flop offsets the capturing flop's longer hold time. Both fit in
+the slack that the layout keeps at ss and ff.
+
+The aim of 200 ps at ss holds for every pin of the tree: buffers,
+inverters, gates, and register and macro clock pins. The tree builder is
+given 180 ps, since the routed wires come out longer than its estimate, and
+the ECO rounds give a clock net's driver the next stronger cell only where
+the extracted wires take the net over 200 ps. ``make check-clocks``
+reports the worst slew of each tree at each corner.
+

@@ -55,11 +55,27 @@ module sram_256x32 (
     data <= write_data;
   end
 
+  // Clock the macro only in cycles that access it
+  // The macro's clock buffer and input flops switch on every edge, selected
+  // or not, so it sees an edge only when the request register holds a read
+  // or a write. dout0 keeps its value while the clock stands.
+  logic macro_select;
+  logic macro_clk;
+
+  assign macro_select = !select_n;
+
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_select),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   // Place the macro with port 1 tied off
   logic [31:0] macro_data;
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (select_n),
     .web0   (write_n),
     .wmask0 (4'hf),

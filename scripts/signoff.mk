@@ -73,12 +73,13 @@ own-checks:
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Run the whole sign-off and keep its exit code for the verdict
+# Run the whole sign-off and keep its exit code for the verdict; SIGNOFF_ARGS=--record records it
 SIGNOFF_LOG = $(BUILD)/logs/signoff_run.log
+SIGNOFF_ARGS ?=
 
 signoff-run:
 	@mkdir -p $(BUILD)/logs
-	@status=0; signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
 	echo $$status > $(SIGNOFF_LOG).status
 
 # Rebuild the final layout and its hand-off views, sign it off and run the own checks. A failed own

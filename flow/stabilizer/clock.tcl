@@ -2,22 +2,28 @@
 
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the core clock. The tree builder would otherwise give the macros a
-# branch of their own, clocked well before the registers that talk to them.
+# Take the SRAMs' clock gates off the core clock. The tree builder would otherwise give the macros
+# a branch of their own, clocked well before the registers that talk to them.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
         continue
     }
     set term [$inst findITerm clk0]
-    lappend sram_clock_pins $inst $term
-    $term disconnect
+    set gate [lindex [lmap gate_term [[$term getNet] getITerms] {expr {[$gate_term isOutputSignal] ? [$gate_term getInst] : [continue]}}] 0]
+    if {$gate eq "" || ![string match *dlclkp* [[$gate getMaster] getName]]} {
+        error "clock: [$inst getName] clk0 is not driven by a clock gate"
+    }
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] disconnect
+    [$term getNet] setSigType CLOCK
+    lappend sram_clock_pins $inst $term $gate
 }
 
 # Give the core clock's gates the strongest drive of their kind, so that each gated branch starts
 # with a sharp edge
 set clock_net [$block findNet clk]
-set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 foreach term [$clock_net getITerms] {
     set inst [$term getInst]
     if {[$term isInputSignal] && [string match *dlclkp* [[$inst getMaster] getName]]} {
@@ -171,24 +177,23 @@ proc net_driver {net} {
     lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0
 }
 
-# Give each SRAM clock pin a buffer of its own beside it, so that a short wire with a sharp edge
-# reaches the pin. Drive it from the tree net near the macro whose arrival, plus the buffer's own
-# delay, comes closest to the mean arrival at the wrapper's registers: the request registers, which
-# launch the address and control, and the address, data and read-data flops behind the wrapper's
-# clock gates. The leaves of the tree stand at different depths, so a net is picked by its arrival,
-# not by its level.
+# Stand each SRAM's clock gate beside its clock pin, so that a short wire with a sharp edge reaches
+# the pin. Feed it from the tree net near the macro whose arrival, plus the gate's own delay, comes
+# closest to the mean arrival at the wrapper's registers: the request registers, which launch the
+# address and control, and the address, data and read-data flops behind the wrapper's other clock
+# gates. The leaves of the tree stand at different depths, so a net is picked by its arrival, not
+# by its level.
 estimate_parasitics -placement
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set tree_drivers [lmap inst [$block getInsts] {
     expr {[string match clkbuf_*_clknet_clock_tap_* [$inst getName]] ? $inst : [continue]}
 }]
 set reach [ord::microns_to_dbu $sram_clock_reach]
-foreach {inst term} $sram_clock_pins {
+foreach {inst term gate} $sram_clock_pins {
     set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]-1]
     set arrivals {}
     foreach register [get_cells -quiet "$wrapper.*"] {
         set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
-        if {$clock_pin ne ""} {
+        if {$clock_pin ne "" && [get_full_name $register] ne [$gate getName]} {
             lappend arrivals [clock_arrival [get_full_name $clock_pin]]
         }
     }
@@ -196,42 +201,40 @@ foreach {inst term} $sram_clock_pins {
     set sram_targets([$inst getName]) $target
 
     lassign [$term getAvgXY] - pin_x pin_y
-    set best [closest_in_time $tree_drivers $pin_x $pin_y $reach $sram_clock_buffer_delay $target]
+    # Look twice as far where no tree buffer stands within reach of the pin
+    set best [closest_in_time $tree_drivers $pin_x $pin_y $reach $sram_clock_gate_delay $target]
     if {$best eq ""} {
-        error "clock: no tree buffer within $sram_clock_reach um of [$inst getName] clk0"
+        set best [closest_in_time $tree_drivers $pin_x $pin_y [expr {2 * $reach}] $sram_clock_gate_delay $target]
+        puts "clock: no tree buffer within $sram_clock_reach um of [$inst getName] clk0, looking twice as far"
+    }
+    if {$best eq ""} {
+        error "clock: no tree buffer within [expr {2 * $sram_clock_reach}] um of [$inst getName] clk0"
     }
 
-    set name [string map {. _} $wrapper]
-    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
-    set net [odb::dbNet_create $block clknet_sram_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm X] getNet]
-    [$buffer findITerm X] connect $net
-    $term connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [[$best findITerm X] getNet]
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
     puts [format "clock: %s clk0 behind %s, fed by %s; its %d registers arrive at %.3f ns" \
-        [$inst getName] [$buffer getName] [$best getName] [llength $arrivals] $target]
+        [$inst getName] [$gate getName] [$best getName] [llength $arrivals] $target]
 }
 detailed_placement
 
-# Pick each buffer's net once more with the delay that the buffer and its load now show
+# Pick each gate's net once more with the delay that the gate and its load now show
 estimate_parasitics -placement
-foreach {inst term} $sram_clock_pins {
-    set buffer [net_driver [$term getNet]]
-    set feed [net_driver [[$buffer findITerm A] getNet]]
+foreach {inst term gate} $sram_clock_pins {
+    set feed [net_driver [[$gate findITerm CLK] getNet]]
     set delay [expr {[clock_arrival [$inst getName]/clk0] - [clock_arrival [$feed getName]/X]}]
     lassign [$term getAvgXY] - pin_x pin_y
     set best [closest_in_time [concat [list $feed] $tree_drivers] $pin_x $pin_y $reach $delay $sram_targets([$inst getName])]
-    if {$best ne $feed} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [[$best findITerm X] getNet]
+    if {$best ne "" && $best ne $feed} {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect [[$best findITerm X] getNet]
     }
 }
 
 # Report each SRAM clock pin against its wrapper's registers
 estimate_parasitics -placement
-foreach {inst term} $sram_clock_pins {
+foreach {inst term gate} $sram_clock_pins {
     set arrival [clock_arrival [$inst getName]/clk0]
     puts [format "clock: %s clk0 at %.3f ns, %+.0f ps from its registers" [$inst getName] $arrival \
         [expr {1000 * ($arrival - $sram_targets([$inst getName]))}]]

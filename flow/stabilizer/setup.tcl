@@ -88,7 +88,8 @@ set spread_cells {u_array.g_engine* u_window.*}
 set spread_padding 2
 
 # Clock tree: skew held to what sign-off allows between the registers on port paths, and the
-# slew at the slow corner to the limit that sign-off sets at the typical one
+# slew at the slow corner to the aim that the specification derives from sign-off's 150 ps at the
+# typical one. The builder aims below it, since the routed wires come out longer than its estimate.
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set clock_trunk_reach 200
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
@@ -96,16 +97,15 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 30
 set clock_cluster_diameter 80
-set clock_max_slew 0.10
-set clock_slew_limit 0.15
+set clock_max_slew 0.18
+set clock_slew_limit 0.20
 set clock_driver_steps {
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 }
 set clock_max_skew 0.25
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
-set sram_clock_buffer_delay 0.30
+set sram_clock_gate_delay 0.35
 set sram_clock_reach 150
 
 # Hold slack kept at both corners for the routed wires, and on the extracted wires in the ECO, with
