@@ -34,3 +34,13 @@ power-breakdown:
 # SRAM accesses and unused reads on the sustained workload
 sram-access-count:
 	$(call logged,SRAM_COUNT_BUILD=$(BUILD)/sram_access_count sh scripts/sram_access_count.sh,sram_access_count)
+
+# Energy of a deselected SRAM cycle, from the kit's macro netlist
+.PHONY: sram-idle-energy
+
+sram-idle-energy:
+	@mkdir -p $(BUILD)/sram_idle_energy
+	sed 's|PDK_ROOT|$(PDK_ROOT)|g' scripts/sram_idle_energy.sp > $(BUILD)/sram_idle_energy/deck.sp
+	$(call logged,ngspice -b $(BUILD)/sram_idle_energy/deck.sp,sram_idle_energy)
+	@grep -q '^energy_second = ' $(BUILD)/logs/sram_idle_energy.log || { echo "sram-idle-energy: no energy in the log"; exit 1; }
+	@grep -E '^energy_(second|third) = ' $(BUILD)/logs/sram_idle_energy.log
