@@ -13,8 +13,10 @@ Test names are the bench's runs (``+test=NAME``) and the checks of
 Later changes to the floorplan and the clock structure were reviewed the
 same way: the changed sections of the specification and the requirements
 went to a reviewer who had no part in them (F1 to F12, then G1 to G5 for the
-flush strip macros). The reading of the first full pass (L1 to L5) closes
-the record.
+flush strip macros). The reading of the first full pass gave L1 to L5, and
+the reading of release 1.0 gave P-1 to P-5. The clock changes of release 1.1
+(the SRAM clock gates and the derived slew aim) went to a fresh reviewer with
+the requirements and the changed sections (K1 to K6).
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +337,124 @@ Reading of the first full pass
      - low
      - The record names the sign-off run that checked it.
      - runs/clock_tree.rst
+
+Clock changes of release 1.1
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - The macro's typical view charges 9.6 pJ on every clock edge, but
+       its netlist gates the word lines, precharge, sense amplifiers and
+       write drivers with the registered chip select. A deselected cycle
+       costs about 5.4 pJ in a simulation of its port-0 control and input
+       flops, so sign-off credits the gates with about 13.5 mW where the
+       macro saves about 3.8 mW.
+     - medium
+     - The gate stays, since it stops the macro's clock buffer and input
+       flops. The RTL comment and the specification give that reason and
+       both figures, and mark the SRAM power as an estimate. The IR-drop
+       analysis keeps 5 mW a macro.
+     - runs/recovery_1_1.rst; specification, Clocking
+   * - K2
+     - ``clock_gate`` places an ``sdlclkp_1``, while the plan says every
+       gate on ``clk`` is an ``sdlclkp_4``.
+     - low
+     - The clock stage turns each SRAM's gate into an ``sdlclkp_4`` before
+       it places it, as the specification now says.
+     - flow/stabilizer/clock.tcl; ``make check-clocks``
+   * - K3
+     - At eight engines a strip macro is selected in at most 20% of the
+       cycles, so the 25% quoted cannot be an eight-engine figure.
+     - low
+     - The figures are stated for ten engines, the design's count.
+     - runs/power_breakdown_1_0.rst (``make sram-access-count``)
+   * - K4
+     - The slew-aim section gave about 20 ps of setup cost (32 to 35 ps by
+       the flop's tables), argued hold with ss figures, and kept release
+       1.0's insertion table.
+     - low
+     - The section gives 32 to 35 ps at ss and the ff figures, and the
+       insertion table is that of release 1.1.
+     - specification, Clock slew aim; runs/recovery_1_1.rst
+   * - K5
+     - After a read that is followed at once by another access, ``dout0``
+       changes soon after the next clock rise, at the edge at which the
+       read-data flop takes it. The view has no arc for it, so no check
+       covers that flop's hold.
+     - low
+     - Release 1.0 had the same exposure in every cycle, and the gates
+       narrow it to back-to-back accesses. The clock stage sets ``clk0``
+       near the mean arrival of its wrapper's registers, and
+       ``make check-clocks`` reports the offset. The macro's delay from
+       the rise is not characterized, so the margin is not checked, as
+       the specification says.
+     - ``make check-clocks`` (offset only); open
+   * - K6
+     - A core reset that asserts inside the gate latch's setup window can
+       cut the macro's clock pulse short and write a word that no request
+       named.
+     - low
+     - The specification states that the memories are undefined after a
+       core reset. The pass-through field that follows uses none of the
+       data that it reads and rewrites the field and strip words first.
+     - ``core_reset``, ``both_resets``; specification, Core reset
+
+Reading of release 1.0
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P-1
+     - The layout added a fifth to the netlist's area, most of it on the
+       fan-out of the window, the current block and the slot cycle to the
+       ten engines, and the worst path spent 1.8 ns crossing the band.
+     - medium
+     - Registered copies of the slot cycle in each engine grew the netlist
+       by 18,444 um2, and a fenced copy of the current block, the late
+       placement buffering and less padding traded area against overflow.
+       None was kept. The clock work took 19,228 um2 off the layout, and
+       the rest stays open with its cause.
+     - runs/recovery_1_1.rst; signoff/pending
+   * - P-2
+     - The clock tree was sized past the registers' need: a 150 ps aim at
+       ss set for the tree, and 161 nets over it.
+     - medium
+     - The specification derives an aim of 200 ps at ss from sign-off's
+       150 ps at tt and the flops' tables. Clock cells fell from 2,059 to
+       1,465 and clock power from 15.4 to about 11.8 mW. Every register
+       clock pin meets the aim, and 88 upper tree nets miss it.
+     - runs/recovery_1_1.rst; ``make check-clocks``; signoff/pending
+   * - P-3
+     - The worst path runs through seven ``fa_1`` carries of an engine's
+       difference adder.
+     - low
+     - None needed at 80 MHz. The release record names the path that
+       would limit a faster grade.
+     - runs/paths_1_0.rst; runs/release_1_1.rst
+   * - P-4
+     - The design file claimed 20 cycles a block.
+     - low
+     - It claims 16.
+     - sign-off goals
+   * - P-5
+     - The records gave slack figures but no paths.
+     - low
+     - Each whole sign-off record carries excerpts of the worst setup path
+       at ss in ``func``, the worst hold path at ff and the worst ``shift``
+       path (``scripts/path_excerpts.py``).
+     - runs/paths_1_0.rst; runs/release_1_1.rst

@@ -684,36 +684,34 @@ delay from the rise to a change at ``dout0``. The clock stage sets
 port registers. The macro's delay from the rise is not characterized, so
 this margin is not checked.
 
-.. list-table:: Clock tree at ss_100C_1v60, late arrival with derate, routed
+.. list-table:: Clock tree at ss_100C_1v60, late arrival, routed (release 1.1)
    :header-rows: 1
 
    * - Part
      - Depth
      - Delay
-   * - Trunk, pin to the band centre
-     - five inverters
-     - 0.97 ns
-   * - H-tree, centre to a tap
-     - five inverters
-     - 0.81 to 0.86 ns
+   * - Trunk and H-tree, pin to a tap's output
+     - ten inverters
+     - 1.77 to 1.94 ns
    * - Tap to a register, through a clock gate
      - one or two buffers, the gate, one or two buffers
-     - about 1.8 ns
+     - about 1.2 to 1.7 ns
    * - Insertion
      -
-     - 3.46 to 3.77 ns, mean 3.64 ns
+     - 3.12 to 3.62 ns, mean 3.34 ns
 
 The gates of the window's columns and of the blend each drive 256 or 384
 registers over about 200 x 500 um, and their trees set the depth, so the
-tree builder delays the free registers to match them. The port budgets
-count from the mean clock arrival at the registers, so the registers on
+tree builder delays the free registers to match them. The registers
+spread over about 0.5 ns at the slow corner. The port budgets count from
+the mean clock arrival at the registers, so the registers on
 port paths must stay within 3% of the period or 500 ps of that mean, as
 sign-off allows with macros.
 
 At ss_100C_1v60 a path has 12.5 ns less 0.375 ns of uncertainty, about
 0.5 ns of data-path derate and 0.25 ns of clock-path derate, 1.25 ns of
-scan flop clock-to-output and setup and about 0.3 ns of skew, which leaves
-about 9.8 ns of logic and wire per stage.
+scan flop clock-to-output and setup and about 0.5 ns of skew, which leaves
+about 9.6 ns of logic and wire per stage.
 
 Clock slew aim
 ~~~~~~~~~~~~~~
