@@ -24,3 +24,9 @@ eco_setup_margin,2026-12-25,259ebb6,final (extracted by the flow),0.193,0.00,0.0
 clock_trunk,2026-12-25,975a74d,final (extracted by the flow),0.151,0.00,0.075,228,0,42962,532575
 signoff_3_2,2026-12-25,975a74d,sign-off (whole run; extracted by sign-off),0.333,0.00,0.086,228,0,42962,532575
 release_1_0,2026-12-25,ebd487f,make signoff from a clean checkout and --release,0.333,0.00,0.086,228,0,42962,532575
+slew_aim,2026-12-25,bf55920 with the clock settings uncommitted,final (extracted by the flow),0.224,0.00,0.093,132,0,42753,511698
+sram_clock_gates,2026-12-25,1416db1,final (extracted by the flow),0.288,0.00,0.101,194,0,43332,513347
+clock_wires_met3_met4,2026-12-25,1416db1 with clock wires on met3 and met4,final (extracted by the flow),0.863,0.00,0.094,351,0,43333,516135
+slot_cycle_copies,2026-12-25,1416db1 with the copies uncommitted,global route,1.055,0.00,0.084,246,,46496,535676
+late_buffering,2026-12-25,1416db1 with clock wires on met3 and met4 and late placement buffering,final (extracted by the flow),0.687,0.00,0.100,218,0,42670,520931
+signoff_1_1,2026-12-25,ce0c34d,make signoff from a clean checkout (whole run; extracted by sign-off),0.415,0.00,0.095,194,0,43332,513347
