@@ -69,6 +69,16 @@ Attempts
    another seed. On the release 1.1 netlist with attempt 3 it gave 218
    tracks and 520,931 um2. Not kept.
 
+6. Repeaters on the upper clock nets (P-2). The 88 clock nets that stay
+   over the 200 ps aim at ss are the four tap nets, the first level below
+   them and the roots of the gated trees, each driven by a ``clkbuf_16``,
+   ``clkinv_16`` or ``sdlclkp_4`` over up to 610 um of wire. The tree
+   builder was told to place a buffer at least every 120 um along its
+   wires. Only 9 nets stayed over the aim, but the longer insertion cost
+   setup, whose repair at global route added 24,000 um2: the cell area
+   rose to 538,562 um2, the overflow to 298 tracks and setup fell to
+   +0.112 ns. Not kept (commit cff2fe8 with the change uncommitted).
+
 Layout trials on release 1.0's netlist, each judged at global route and not
 kept: no placement buffering at all (3,853 tracks of overflow, setup
 -0.266 ns), the current block's copy fenced in an 80 x 82 um box among the
@@ -157,6 +167,16 @@ Figures
      - +0.100
      -
      - not measured
+   * - 6: clock repeaters every 120 um
+     - 538,562
+     -
+     -
+     -
+     - 298
+     - +0.112
+     - +0.101
+     - 9 nets over 200 ps
+     - not measured
 
 Power by kind, from the sign-off's figures:
 
@@ -206,7 +226,10 @@ but is not zero. Both stay in ``signoff/pending`` with their best figures
 and causes: three attempts aimed at area (1, 4 and 5) and the trials of
 the broadcast did not reach the aim, and the placement draw moves both
 figures by more than the settings tried. The upper tree nets that miss the
-slew aim are listed there too.
+slew aim are listed there too, after three attempts at the slew (1, 3 and
+6): the one that brought them under the aim cost more area and setup than
+the slew is worth, since sign-off's limit holds at every register clock
+pin.
 
 Not checked: the power of attempts 1, 4 and 5, and more than two placement
 seeds for any setting.

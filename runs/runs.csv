@@ -30,3 +30,5 @@ clock_wires_met3_met4,2026-12-25,1416db1 with clock wires on met3 and met4,final
 slot_cycle_copies,2026-12-25,1416db1 with the copies uncommitted,global route,1.055,0.00,0.084,246,,46496,535676
 late_buffering,2026-12-25,1416db1 with clock wires on met3 and met4 and late placement buffering,final (extracted by the flow),0.687,0.00,0.100,218,0,42670,520931
 signoff_1_1,2026-12-25,ce0c34d,make signoff from a clean checkout (whole run; extracted by sign-off),0.415,0.00,0.095,194,0,43332,513347
+slew_repeaters,2026-12-25,cff2fe8 with buffers every 120 um in the clock tree,final (extracted by the flow),0.112,0.00,0.101,298,0,,538562
+release_1_1,2026-12-25,cff2fe8,make signoff --release from a clean checkout,0.415,0.00,0.095,194,0,43332,513347

@@ -59,10 +59,12 @@ a simulation of the macro's own port-0 flops puts the saving near 3.8 mW
 
 ## Status
 
-The layout of release 1.1 is built by commit ce0c34d and every later
-commit up to the release. In a clean checkout of ce0c34d, `make signoff`
-gave **SIGNOFF PASS** with all five own checks passing, and rebuilt the
-views equal to those committed. Three items stay open and are listed in `signoff/pending` with their
+Release 1.1 is commit cff2fe8. In a clean checkout of it, `make signoff
+SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** with all seven planted faults
+caught, the record equal and all five own checks passing, and `make
+handoff` rebuilt the views equal to those committed (`runs/release_1_1.rst`).
+Its figures equal those of `make signoff` in a clean checkout of ce0c34d,
+which builds the same layout. Three items stay open and are listed in `signoff/pending` with their
 figures and causes:
 
 - Cell area is 513,347 um2 against the 505,000 um2 aim. Three recorded
