@@ -194,6 +194,5 @@ raise the netlist's clock gates from 174 to 184.
 
 Against release 1.0 the layout has 594 fewer clock-tree cells, and the tree
 takes 16,538 um2 in place of 32,839 um2. It has 815 more repair cells and
-97 more hold buffers, most of them added at global route, where the slower
-clock edges and the new tree's arrivals moved setup and hold. The cells
+97 more hold buffers, most of them added at global route. The cells
 number 43,332, 14% over the requirements' estimate of about 38,000.
