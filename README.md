@@ -39,7 +39,7 @@ named in the table.
 | Clock tree | placed trunk from the south-centre pin; slew aim 200 ps at ss (derived in the specification) | insertion 3.12 to 3.62 ns, spread 501 ps, every register clock pin within 200 ps at ss and 118 ps at tt; 88 upper nets over the aim, worst 472 ps (`make check-clocks`) |
 | Routing layers | signals met1 to met4, grid met4 and met5 | as built; no router, DRC or LVS violation |
 | Static IR drop | within 3% per rail, 5 mW per SRAM | 0.47% worst rail (100.7 mW in all) |
-| Verification | coverage 90%, mutants 85% and 70% | passed in the whole run (`runs/signoff_1_1.rst`) |
+| Verification | coverage 90%, mutants 85% and 70% | 100% lines, 99.3% branches; 30 of 30 and 20 of 20 mutants (release run of cff2fe8) |
 
 Release 1.1 set these recovery targets against release 1.0's figures
 (`runs/recovery_1_1.rst`):
