@@ -184,7 +184,7 @@ include scripts/signoff.mk
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Continuous integration: function checks, the flow through placement with its checks,
+# Continuous integration: function checks, the arithmetic units, the flow through placement with its checks,
 # equivalence, the early sign-off on the placed design, and the reset and scan checks
-ci: signoff-function ci-flow early reset-xcheck scan-shift
+ci: signoff-function arithmetic-check ci-flow early reset-xcheck scan-shift
 	@echo "ci: all checks passed"

@@ -8,11 +8,18 @@
     "rtl/sram_256x32.sv",
     "rtl/input_buffer.sv",
     "rtl/output_buffer.sv",
+    "rtl/prefix_carry.sv",
+    "rtl/prefix_adder.sv",
+    "rtl/prefix_compare.sv",
+    "rtl/abs_difference.sv",
+    "rtl/sum_of_four.sv",
+    "rtl/gain_product.sv",
     "rtl/blend.sv",
     "rtl/reg_file.sv",
     "rtl/reg_port.sv",
     "rtl/sad_engine.sv",
     "rtl/sad_array.sv",
+    "rtl/entry_pick.sv",
     "rtl/min_select.sv",
     "rtl/vector_line.sv",
     "rtl/search_window.sv",

@@ -74,11 +74,28 @@ module blend (
     // Pass-through clears both the gain and the difference. The previous
     // field is not written yet in the first field, so clearing the gain
     // alone would still carry its unknown value into the product.
-    assign difference = $signed({1'b0, previous}) - $signed({1'b0, current});
-    assign magnitude = previous >= current ? previous - current : current - previous;
+    // One prefix tree gives the signed difference and its magnitude
+    logic curve_lower;
+    logic unused_equal;
+
+    abs_difference #(.WIDTH(8)) u_abs (
+      .a          (previous),
+      .b          (current),
+      .difference (difference),
+      .magnitude  (magnitude)
+    );
+
     assign band = 4'(magnitude >> 4);
     assign curve = gain[8*band +: 8];
-    assign limit = curve < headroom ? curve : headroom;
+
+    prefix_compare #(.WIDTH(8)) u_limit (
+      .a     (curve),
+      .b     (headroom),
+      .less  (curve_lower),
+      .equal (unused_equal)
+    );
+
+    assign limit = curve_lower ? curve : headroom;
 
     logic signed [8:0] difference_q;
     logic        [7:0] limit_q;
@@ -94,8 +111,17 @@ module blend (
     logic        [15:0] product_q;
     logic        [7:0]  current_qq;
 
+    logic        [15:0] product;
+
+    // Carry-save rows into one prefix adder
+    gain_product u_product (
+      .d       (difference_q),
+      .l       (limit_q),
+      .product (product)
+    );
+
     always_ff @(posedge product_clk) begin
-      product_q <= difference_q * $signed({1'b0, limit_q});
+      product_q <= product;
       current_qq <= current_q;
     end
 

@@ -29,12 +29,7 @@ module min_select
 
   localparam entry_t EMPTY = '{allowed: 1'b0, sad: '0, index: NO_CANDIDATE};
 
-  // Keep the lower entry, and of equal ones the lower candidate index
-  function automatic entry_t pick(entry_t earlier, entry_t later);
-    logic lower;
-    lower = later.sad < earlier.sad || (later.sad == earlier.sad && later.index < earlier.index);
-    return later.allowed && (!earlier.allowed || lower) ? later : earlier;
-  endfunction
+  // Keep the lower entry, and of equal ones the lower candidate index: entry_pick
 
   // Name each engine's candidate
   localparam int OPTIONS = 2 ** CYCLE_WIDTH;
@@ -79,8 +74,16 @@ module min_select
       end
     end
 
+    entry_t lower_pair;
+    entry_t upper_pair;
+    entry_t group_next;
+
+    entry_pick u_lower_pair (.earlier(member[0]), .later(member[1]), .chosen(lower_pair));
+    entry_pick u_upper_pair (.earlier(member[2]), .later(member[3]), .chosen(upper_pair));
+    entry_pick u_group (.earlier(lower_pair), .later(upper_pair), .chosen(group_next));
+
     always_ff @(posedge group_clk) begin
-      group_best[g] <= pick(pick(member[0], member[1]), pick(member[2], member[3]));
+      group_best[g] <= group_next;
     end
   end
 
@@ -101,12 +104,15 @@ module min_select
   logic   cycle_first;
   logic   cycle_clk;
 
-  always_comb begin
-    cycle_next = group_best[0];
-    for (int g = 1; g < GROUPS; g++) begin
-      cycle_next = pick(cycle_next, group_best[g]);
-    end
+  entry_t [GROUPS-1:0] cycle_chain;
+
+  assign cycle_chain[0] = group_best[0];
+
+  for (genvar g = 1; g < GROUPS; g++) begin : g_cycle
+    entry_pick u_pick (.earlier(cycle_chain[g - 1]), .later(group_best[g]), .chosen(cycle_chain[g]));
   end
+
+  assign cycle_next = cycle_chain[GROUPS-1];
 
   clock_gate u_cycle_gate (
     .clk         (clk),
@@ -140,8 +146,12 @@ module min_select
     .gated_clk   (best_clk)
   );
 
+  entry_t best_next;
+
+  entry_pick u_best_pick (.earlier(best), .later(cycle_best), .chosen(best_next));
+
   always_ff @(posedge best_clk) begin
-    best <= cycle_first ? cycle_best : pick(best, cycle_best);
+    best <= cycle_first ? cycle_best : best_next;
   end
 
   // Take the upper vector
@@ -275,11 +285,33 @@ module min_select
     .gated_clk   (cost_clk)
   );
 
+  // Each cost is sad + ~bias + 1 in 13 bits, by a prefix adder
+  logic [12:0] left_difference;
+  logic [12:0] up_difference;
+  logic        unused_left_carry;
+  logic        unused_up_carry;
+
+  prefix_adder #(.WIDTH(13)) u_left_cost (
+    .a         ({1'b0, left_sad}),
+    .b         (~{1'b0, bias}),
+    .carry_in  (1'b1),
+    .sum       (left_difference),
+    .carry_out (unused_left_carry)
+  );
+
+  prefix_adder #(.WIDTH(13)) u_up_cost (
+    .a         ({1'b0, up_sad}),
+    .b         (~{1'b0, bias}),
+    .carry_in  (1'b1),
+    .sum       (up_difference),
+    .carry_out (unused_up_carry)
+  );
+
   always_ff @(posedge cost_clk) begin
     left_counts <= left_exists && left_allowed;
     up_counts <= up_exists && up_allowed;
-    left_cost <= {1'b0, left_sad} - {1'b0, bias};
-    up_cost <= {1'b0, up_sad} - {1'b0, bias};
+    left_cost <= left_difference;
+    up_cost <= up_difference;
     left_choice <= left_vector;
     up_choice <= up_index;
   end
@@ -297,8 +329,37 @@ module min_select
   assign left_key = {~left_cost[12], left_cost[11:0], left_choice};
   assign up_key = {~up_cost[12], up_cost[11:0], up_choice};
 
-  assign up_wins = up_counts && up_key < best_key && (!left_counts || up_key < left_key);
-  assign left_wins = left_counts && left_key < best_key;
+  // The three comparisons run side by side, each a prefix tree
+  logic up_below_best;
+  logic up_below_left;
+  logic left_below_best;
+  logic unused_up_best_equal;
+  logic unused_up_left_equal;
+  logic unused_left_best_equal;
+
+  prefix_compare #(.WIDTH(22)) u_up_best (
+    .a     (up_key),
+    .b     (best_key),
+    .less  (up_below_best),
+    .equal (unused_up_best_equal)
+  );
+
+  prefix_compare #(.WIDTH(22)) u_up_left (
+    .a     (up_key),
+    .b     (left_key),
+    .less  (up_below_left),
+    .equal (unused_up_left_equal)
+  );
+
+  prefix_compare #(.WIDTH(22)) u_left_best (
+    .a     (left_key),
+    .b     (best_key),
+    .less  (left_below_best),
+    .equal (unused_left_best_equal)
+  );
+
+  assign up_wins = up_counts && up_below_best && (!left_counts || up_below_left);
+  assign left_wins = left_counts && left_below_best;
 
   always_comb begin
     if (up_wins) begin

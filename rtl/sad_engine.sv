@@ -61,16 +61,21 @@ module sad_engine
     .gated_clk   (difference_clk)
   );
 
+  // One prefix tree gives both a - b and b - a, and the carry picks one
   for (genvar r = 0; r < 4; r++) begin : g_difference_row
     for (genvar k = 0; k < 4; k++) begin : g_difference
-      logic [7:0] a;
-      logic [7:0] b;
+      logic [8:0] unused_signed;
+      logic [7:0] magnitude;
 
-      assign a = current[r][k];
-      assign b = reference[r][k];
+      abs_difference #(.WIDTH(8)) u_abs (
+        .a          (current[r][k]),
+        .b          (reference[r][k]),
+        .difference (unused_signed),
+        .magnitude  (magnitude)
+      );
 
       always_ff @(posedge difference_clk) begin
-        difference[r][k] <= a >= b ? a - b : b - a;
+        difference[r][k] <= magnitude;
       end
     end
   end
@@ -86,10 +91,17 @@ module sad_engine
     .gated_clk   (partial_clk)
   );
 
+  // Carry-save rows into one prefix adder
   for (genvar r = 0; r < 4; r++) begin : g_partial
+    logic [9:0] row_sum;
+
+    sum_of_four #(.WIDTH(8)) u_row_sum (
+      .term (difference[r]),
+      .sum  (row_sum)
+    );
+
     always_ff @(posedge partial_clk) begin
-      partial[r] <= 10'(difference[r][0]) + 10'(difference[r][1])
-                  + 10'(difference[r][2]) + 10'(difference[r][3]);
+      partial[r] <= row_sum;
     end
   end
 
@@ -103,8 +115,15 @@ module sad_engine
     .gated_clk   (total_clk)
   );
 
+  logic [11:0] total;
+
+  sum_of_four #(.WIDTH(10), .SUM_WIDTH(12)) u_total (
+    .term (partial),
+    .sum  (total)
+  );
+
   always_ff @(posedge total_clk) begin
-    sad <= 12'(partial[0]) + 12'(partial[1]) + 12'(partial[2]) + 12'(partial[3]);
+    sad <= total;
   end
 
 endmodule

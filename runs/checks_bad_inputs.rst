@@ -89,3 +89,35 @@ inverter, and it failed on the two chains that hold its flops:
    scan_shift: FAIL: chain 0: mixes clocks clk falling, clk rising
    scan_shift: FAIL: chain 1: mixes clocks clk falling, clk rising
    scan_shift: 0 passed, 1 failed
+
+Shallow arithmetic units
+------------------------
+
+``make arithmetic-check`` compiles the rebuilt arithmetic units with a bench
+that holds each against the plain operator: every pair of bytes for the
+absolute difference and the 8-bit comparator, every input of the gain
+product, and 200,000 random words for the 21-bit comparator, the 13-bit adder
+and the two sums of four. On the committed units it passes (1,393,216
+checks). With the absolute difference's carry for a carry in of 1 taken from
+the group generate alone (``carry_one = {group_g, 1'b1}``, the group
+propagate left out) in a copy of the unit, it fails:
+
+::
+
+   arithmetic: abs_difference difference gave 510, expected 0
+   arithmetic: FAIL, 49024 of 1393216 checks differ
+   make: *** [scripts/checks.mk:45: arithmetic-check] Error 1
+
+Failing endpoints by stage family
+---------------------------------
+
+``make endpoint-families`` stops with exit 2 when an input is missing, and
+when its families do not hold every failing endpoint. Given a run folder
+that does not exist:
+
+::
+
+   families: cannot run, FAMILY_DEF names no file (/tmp/nonexistent/layout/final.def)
+   endpoint_families: 0 s, exit 2
+
+The second stop (families that leave endpoints out) was not provoked.

@@ -31,6 +31,21 @@ power-breakdown:
 	    POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_PORTS_SDC=$(POWER_RUN)/power/ports.sdc \
 	    POWER_OUT=$(BUILD)/power_breakdown $(call layout,scripts/power_breakdown.tcl),power_breakdown)
 
+# The shallow arithmetic units against the plain operators: every input of the 8-bit units and
+# of the gain product, random words for the wider ones
+ARITHMETIC_WORK = $(BUILD)/checks/arithmetic
+ARITHMETIC_UNITS = $(addprefix rtl/,prefix_carry.sv prefix_adder.sv prefix_compare.sv abs_difference.sv sum_of_four.sv gain_product.sv)
+
+.PHONY: arithmetic-check
+
+arithmetic-check:
+	rm -rf $(ARITHMETIC_WORK)
+	mkdir -p $(ARITHMETIC_WORK)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module arithmetic_tb \
+	    -Mdir $(ARITHMETIC_WORK) $(ARITHMETIC_UNITS) tests/arithmetic/arithmetic_tb.sv > $(ARITHMETIC_WORK).log 2>&1 \
+	    || { cat $(ARITHMETIC_WORK).log; exit 1; }
+	$(call logged,$(ARITHMETIC_WORK)/Varithmetic_tb,arithmetic_check)
+
 # SRAM accesses and unused reads on the sustained workload
 sram-access-count:
 	$(call logged,SRAM_COUNT_BUILD=$(BUILD)/sram_access_count sh scripts/sram_access_count.sh,sram_access_count)
