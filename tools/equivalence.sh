@@ -1,10 +1,12 @@
 #!/bin/bash
 # Equivalence of a layout netlist with the RTL
-# Usage: tools/equivalence.sh NETLIST STAGES_DIR WORK_DIR THREADS, from the project root
+# Usage: tools/equivalence.sh NETLIST STAGES_DIR WORK_DIR THREADS [RTL_DIR], from the project root;
+# the reference is written from RTL_DIR (default rtl), such as an earlier release's RTL
 set -euo pipefail
 netlist=$1
 stages=$2
 threads=$4
+rtl_dir=${5:-rtl}
 
 # eqcheck refuses paths through links and inputs in its own folder: work in the real folder, inputs one below
 work=$(realpath -m "$3")
@@ -17,7 +19,9 @@ cp -r "$stages" "$work/in/stages"
 
 # Write the reference from the RTL, package first, without the scan outputs that the layout drives
 echo "equivalence: writing the reference"
-sources=$(ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$')
+sources=$(ls "$rtl_dir"/*_pkg.sv; ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$')
+echo "equivalence: reference RTL from $rtl_dir"
+
 gatesyn ref --top stabilizer --lib "$work/in/$(basename "$cells_lib")" --lib "$work/in/$(basename "$sram_lib")" \
     --remove-port scan_out --threads "$threads" --findings "$work/in/findings.txt" -o "$work/in/reference.v" $sources
 

@@ -15,5 +15,5 @@ layout = $(LAYOUT) -exit $(1)
 # Picture of a DEF, drawn without a display
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_IMAGE=$(2) $(VIEWER) -no_init -threads $(THREADS) -exit flow/picture.tcl
 
-# Equivalence of a netlist with the RTL: NETLIST STAGES_DIR WORK_DIR
-equivalence = tools/equivalence.sh $(1) $(2) $(3) $(THREADS)
+# Equivalence of a netlist with the RTL: NETLIST STAGES_DIR WORK_DIR [RTL_DIR]
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(THREADS) $(4)
