@@ -163,6 +163,19 @@ check-floorplan: $(BUILD)/place/place.odb
 equivalence: $(BUILD)/place/place.odb
 	$(call logged,$(call equivalence,$(BUILD)/place/place.v,$(BUILD)/synth/stages,$(BUILD)/equivalence),equivalence)
 
+# Placed netlist against the RTL of an earlier release, scan held off: the arithmetic rebuilt
+# for the 100 MHz grade gives the results of release 1.1, register for register
+PREVIOUS_RELEASE ?= cff2fe8
+PREVIOUS_RTL = $(BUILD)/previous_rtl
+
+.PHONY: equivalence-previous
+
+equivalence-previous: $(BUILD)/place/place.odb
+	rm -rf $(PREVIOUS_RTL)
+	mkdir -p $(PREVIOUS_RTL)
+	git archive $(PREVIOUS_RELEASE) rtl | tar -x -C $(PREVIOUS_RTL)
+	$(call logged,$(call equivalence,$(BUILD)/place/place.v,$(BUILD)/synth/stages,$(BUILD)/equivalence_previous,$(PREVIOUS_RTL)/rtl),equivalence_previous)
+
 # Constraints and taps on the placed DEF
 early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
