@@ -1,7 +1,12 @@
 # Layout constraints
 
+# The layout is closed to the faster grade, 100 MHz, whose bounds hold the 80 MHz ones
+set core_period 10.0
+set dilation_delay 6.5
+set crossing_bound 10.0
+
 # Core clock
-create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # Register-port clock, asynchronous to the core clock
 create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
@@ -15,7 +20,7 @@ source constraints/scan.sdc
 set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports {scan_en test_mode}]
 # scan_en and test_mode are static in each mode, so the layout only keeps their
 # trees within one core period, to every register and clock gate of either clock
-set_max_delay 12.5 -from [get_ports {scan_en test_mode}] -to [all_registers]
+set_max_delay $crossing_bound -from [get_ports {scan_en test_mode}] -to [all_registers]
 # A static control has no hold relation to a clock
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 # The scan enable also opens the scan outputs, which it leaves only between shift

@@ -1,16 +1,10 @@
-# Functional mode
+# Functional mode, 80 MHz grade, the product's sign-off
 
-# Core clock
-create_clock -name clk -period 12.5 [get_ports clk]
+# The grade: the core clock period, the dilation interface's budget outside the block (it keeps
+# 35% of the period inside) and the bound on the register crossing and the reset release (one
+# core period)
+set core_period 12.5
+set dilation_delay 8.1
+set crossing_bound 12.5
 
-# Register-port clock, asynchronous to the core clock
-create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
-
-# Scan is off in functional operation
-set_case_analysis 0 [get_ports scan_en]
-# The reset synchronizers are in use in functional operation
-set_case_analysis 0 [get_ports test_mode]
-# The scan inputs are held low in functional operation
-set_case_analysis 0 [get_ports {scan_in[*]}]
-
-source constraints/interface.sdc
+source constraints/functional.sdc

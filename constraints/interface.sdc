@@ -1,4 +1,8 @@
 # Interface constraints
+#
+# The file that sources this one sets the grade's bounds first:
+#   dilation_delay  the dilation unit's share of the core clock period, at the west edge (ns)
+#   crossing_bound  the bound on the register crossing and the reset release: one core period (ns)
 
 # Clock uncertainty
 set_clock_uncertainty -setup 0.375 [all_clocks]
@@ -22,14 +26,14 @@ set_max_transition 1.0 [current_design]
 
 source /opt/signoff/sdc.tcl
 
-# Dilation input, west edge
+# Dilation input, west edge: the interface leaves 35% of the period inside the block
 set core_clock [at_mean_arrival clk]
-set_input_delay {*}$core_clock -max 8.1 [get_ports {dil_valid dil_data[*]}]
+set_input_delay {*}$core_clock -max $dilation_delay [get_ports {dil_valid dil_data[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {dil_valid dil_data[*]}]
-set_output_delay {*}$core_clock -max 8.1 [get_ports dil_ready]
+set_output_delay {*}$core_clock -max $dilation_delay [get_ports dil_ready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports dil_ready]
 
-# Upsampler output, east edge
+# Upsampler output, east edge: the upsampler's own 5.6 ns each way, in every grade
 set_output_delay {*}$core_clock -max 5.6 [get_ports {ups_valid ups_data[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {ups_valid ups_data[*]}]
 set_input_delay {*}$core_clock -max 5.6 [get_ports ups_ready]
@@ -55,12 +59,12 @@ set_output_delay {*}$port_clock -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 # transfer, two synchronized edges before the core reads them. Every path
 # between the two clocks is one of these, so each is bounded to one core period
 # instead of being timed as if the clocks were related.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # A synchronizer or held word has no hold relation to the other clock
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # The acknowledge, the read data and the core reset that clears the
 # acknowledge synchronizer cross the other way under the same rule
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # A synchronizer or held word has no hold relation to the other clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
@@ -68,6 +72,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Both resets assert without a clock and are released through the reset
 # synchronizers, or in test mode by the tester with the clocks stopped, so
 # they are bounded to one core period rather than timed to a clock edge.
-set_max_delay 12.5 -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $crossing_bound -from [get_ports {rst_n reg_rst_n}]
 # An asynchronous reset has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -11,5 +11,10 @@ set_case_analysis 1 [get_ports scan_en]
 # The reset pins drive the flops straight, past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
+# The functional ports and the crossings keep the bounds of the 80 MHz grade here: the shift
+# clocks are the same in both grades, and one shift SDC serves both
+set dilation_delay 8.1
+set crossing_bound 12.5
+
 source constraints/interface.sdc
 source constraints/scan.sdc

@@ -1,0 +1,18 @@
+# Functional mode, either grade
+#
+# The grade's file sets core_period, dilation_delay and crossing_bound, then sources this one.
+
+# Core clock
+create_clock -name clk -period $core_period [get_ports clk]
+
+# Register-port clock, asynchronous to the core clock
+create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
+
+# Scan is off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizers are in use in functional operation
+set_case_analysis 0 [get_ports test_mode]
+# The scan inputs are held low in functional operation
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+source constraints/interface.sdc
