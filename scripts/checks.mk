@@ -46,6 +46,18 @@ arithmetic-check:
 	    || { cat $(ARITHMETIC_WORK).log; exit 1; }
 	$(call logged,$(ARITHMETIC_WORK)/Varithmetic_tb,arithmetic_check)
 
+# Failing setup endpoints of a sign-off run's layout at ss, grouped by stage family, under one
+# grade's functional constraints
+FAMILY_RUN ?= build/signoff/stabilizer_100mhz
+FAMILY_SDC ?= constraints/func_100mhz.sdc
+
+.PHONY: endpoint-families
+
+endpoint-families:
+	$(call logged,FAMILY_DEF=$(FAMILY_RUN)/layout/final.def FAMILY_SPEF=$(FAMILY_RUN)/parasitics/ss_100C_1v60.spef \
+	    FAMILY_SDC=$(FAMILY_SDC) FAMILY_CORNER=ss_100C_1v60 FAMILY_OUT=$(BUILD)/endpoint_families \
+	    $(call layout,scripts/endpoint_families.tcl),endpoint_families)
+
 # SRAM accesses and unused reads on the sustained workload
 sram-access-count:
 	$(call logged,SRAM_COUNT_BUILD=$(BUILD)/sram_access_count sh scripts/sram_access_count.sh,sram_access_count)
