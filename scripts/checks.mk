@@ -50,12 +50,13 @@ arithmetic-check:
 # grade's functional constraints
 FAMILY_RUN ?= build/signoff/stabilizer_100mhz
 FAMILY_SDC ?= constraints/func_100mhz.sdc
+FAMILY_SLACK ?= 0
 
 .PHONY: endpoint-families
 
 endpoint-families:
 	$(call logged,FAMILY_DEF=$(FAMILY_RUN)/layout/final.def FAMILY_SPEF=$(FAMILY_RUN)/parasitics/ss_100C_1v60.spef \
-	    FAMILY_SDC=$(FAMILY_SDC) FAMILY_CORNER=ss_100C_1v60 FAMILY_OUT=$(BUILD)/endpoint_families \
+	    FAMILY_SDC=$(FAMILY_SDC) FAMILY_CORNER=ss_100C_1v60 FAMILY_SLACK=$(FAMILY_SLACK) FAMILY_OUT=$(BUILD)/endpoint_families \
 	    $(call layout,scripts/endpoint_families.tcl),endpoint_families)
 
 # SRAM accesses and unused reads on the sustained workload

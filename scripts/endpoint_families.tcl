@@ -2,26 +2,14 @@
 #
 # Inputs (environment): FAMILY_DEF the layout, FAMILY_SPEF its parasitics at FAMILY_CORNER,
 # FAMILY_SDC the functional constraints of a grade, FAMILY_OUT the folder for the table and the
-# endpoint list. Every failing endpoint must fall into a family; one that does not, or a family
+# endpoint list; FAMILY_SLACK (default 0) takes the endpoints below that slack in ns instead of the
+# failing ones, to read the margin of a closed layout. Every failing endpoint must fall into a family; one that does not, or a family
 # list that leaves endpoints uncounted, stops the script with exit 2.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
-proc stop {text} {
-    puts "families: cannot run, $text"
-    exit 2
-}
-
-proc input_file {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        stop "$name is not set"
-    }
-    set path [file normalize $::env($name)]
-    if {![file isfile $path]} {
-        stop "$name names no file ($path)"
-    }
-    return $path
-}
+set script_tag families
+source [file join $root scripts script_inputs.tcl]
 
 set def [input_file FAMILY_DEF]
 set spef [input_file FAMILY_SPEF]
@@ -32,6 +20,10 @@ foreach name {FAMILY_CORNER FAMILY_OUT} {
     }
 }
 set corner $::env(FAMILY_CORNER)
+set slack_limit 0.0
+if {[info exists ::env(FAMILY_SLACK)] && $::env(FAMILY_SLACK) ne ""} {
+    set slack_limit $::env(FAMILY_SLACK)
+}
 set out [file normalize $::env(FAMILY_OUT)]
 file mkdir $out
 set threads 4
@@ -114,9 +106,9 @@ proc is_buffer {cell} {
 }
 
 # Every failing setup endpoint, its worst path
-set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_limit -sort_by_slack]
 set failing [llength $ends]
-puts "families: $failing failing setup endpoints at $corner"
+puts "families: $failing setup endpoints below $slack_limit ns at $corner"
 
 set rows {}
 dict set count_of {} 0

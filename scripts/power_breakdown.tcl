@@ -2,21 +2,8 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
-proc stop {text} {
-    puts "power: cannot run, $text"
-    exit 2
-}
-
-proc input_file {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        stop "$name is not set"
-    }
-    set path [file normalize $::env($name)]
-    if {![file isfile $path]} {
-        stop "$name names no file ($path)"
-    }
-    return $path
-}
+set script_tag power
+source [file join $root scripts script_inputs.tcl]
 
 # Take the inputs
 set spef [input_file POWER_SPEF]
