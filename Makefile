@@ -133,7 +133,7 @@ $(BUILD)/eco/eco.odb: $(STAMPS)/eco.sum $(BUILD)/route/route.odb
 FINAL := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM_MASTER := sky130_sram_1kbyte_1rw1r_32x256_8
-MODES := func shift
+MODES := func func_100mhz shift
 
 final: $(FINAL)/$(BLOCK).gds $(FINAL)/$(BLOCK).png $(foreach mode,$(MODES),$(FINAL)/$(mode)/reports/timing.rpt)
 

@@ -11,7 +11,7 @@ set layout [file normalize $::env(HANDOFF_LAYOUT)]
 set handoff_dir [file normalize $::env(HANDOFF_DIR)]
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
-set modes {func shift}
+set modes {func func_100mhz shift}
 set spef_pattern [file join [file dirname $layout] ${design_top}_CORNER.spef]
 set spef_files [lmap name $corners {string map [list CORNER $name] $spef_pattern}]
 set spef_present [lmap path $spef_files {file readable $path}]

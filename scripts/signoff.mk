@@ -3,11 +3,12 @@
 FINAL_LAYOUT = $(BUILD)/final/$(BLOCK).def
 FINAL_NETLIST = $(BUILD)/final/$(BLOCK).v
 SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-SIGNOFF_MODES = func shift
+SIGNOFF_MODES = func func_100mhz shift
 
 .PHONY: check-clocks handoff views-commit own-checks signoff-run signoff
 
-# Check clock arrival at the port registers and SRAMs, and clock-tree slew, in one session per mode and corner
+# Check clock arrival at the port registers and SRAMs, and clock-tree slew, in one session per mode and corner;
+# the functional mode is checked with each grade's constraints
 CLOCK_LAYOUT ?= $(FINAL_LAYOUT)
 
 check-clocks:
@@ -52,9 +53,16 @@ views-commit:
 
 include scripts/views.mk
 
-# Run the project's own checks on the final layout and netlist, each one also after a failure
-OWN_CHECKS = reset-xcheck scan-shift check-clocks check-floorplan check-views
+# Run the project's own checks on the final layout and netlist, each one also after a failure. The
+# clock check covers both grades' functional constraints, and the views are checked against each
+# grade's functional SDC.
+OWN_CHECKS = reset-xcheck scan-shift check-clocks check-floorplan check-views check-views-100mhz
 OWN_RESULT = $(BUILD)/logs/own_checks.txt
+
+.PHONY: check-views-100mhz
+
+check-views-100mhz:
+	$(MAKE) --no-print-directory check-views VIEW_SDC=$(HANDOFF_DIR)/func_100mhz.sdc VIEW_WORK=$(BUILD)/checks/views_100mhz
 
 own-checks:
 	@mkdir -p $(BUILD)/logs
@@ -73,28 +81,40 @@ own-checks:
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Run the whole sign-off and keep its exit code for the verdict; SIGNOFF_ARGS=--record records it
-SIGNOFF_LOG = $(BUILD)/logs/signoff_run.log
+# Run the whole sign-off of one grade's configuration and keep its exit code for the verdict;
+# SIGNOFF_ARGS=--record records it
+SIGNOFF_GRADE ?= $(BLOCK)
+SIGNOFF_LOG = $(BUILD)/logs/signoff_run_$(SIGNOFF_GRADE).log
 SIGNOFF_ARGS ?=
 
 signoff-run:
 	@mkdir -p $(BUILD)/logs
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	@status=0; signoff run signoff/$(SIGNOFF_GRADE).toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
 	echo $$status > $(SIGNOFF_LOG).status
 
-# Rebuild the final layout and its hand-off views, sign it off and run the own checks. A failed own
-# check fails the target, and otherwise it ends with the sign-off command's exit code.
+# Rebuild the final layout and its hand-off views, sign off each grade on it, one run at a time, and
+# run the own checks. A failed own check fails the target, and otherwise it ends with the first
+# nonzero exit code of the sign-off runs. SIGNOFF_GRADES names the configurations to run.
 SIGNOFF_FLOW ?= final handoff
+SIGNOFF_GRADES ?= $(BLOCK) $(BLOCK)_100mhz
 
 signoff:
-	rm -f $(SIGNOFF_LOG) $(SIGNOFF_LOG).status $(OWN_RESULT)
+	rm -f $(foreach grade,$(SIGNOFF_GRADES),$(BUILD)/logs/signoff_run_$(grade).log $(BUILD)/logs/signoff_run_$(grade).log.status) $(OWN_RESULT)
 	$(MAKE) --no-print-directory $(SIGNOFF_FLOW)
-	$(MAKE) --no-print-directory signoff-run
+	@for grade in $(SIGNOFF_GRADES); do \
+	    $(MAKE) --no-print-directory signoff-run SIGNOFF_GRADE=$$grade; \
+	done
 	-$(MAKE) --no-print-directory own-checks
-	@verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_LOG) | tail -n 1); \
-	status=$$(cat $(SIGNOFF_LOG).status); \
+	@result=0; \
 	read passed failed < $(OWN_RESULT) || { passed=0; failed=$(words $(OWN_CHECKS)); }; \
-	if [ -z "$$verdict" ]; then verdict="without a verdict (exit $$status)"; [ $$status -ne 0 ] || status=1; fi; \
-	echo "make signoff: SIGNOFF $$verdict, own checks $$passed passed, $$failed failed"; \
+	for grade in $(SIGNOFF_GRADES); do \
+	    log=$(BUILD)/logs/signoff_run_$$grade.log; \
+	    verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $$log 2>/dev/null | tail -n 1); \
+	    status=$$(cat $$log.status 2>/dev/null || echo 1); \
+	    if [ -z "$$verdict" ]; then verdict="without a verdict (exit $$status)"; [ $$status -ne 0 ] || status=1; fi; \
+	    echo "make signoff: $$grade SIGNOFF $$verdict"; \
+	    if [ $$result -eq 0 ]; then result=$$status; fi; \
+	done; \
+	echo "make signoff: own checks $$passed passed, $$failed failed"; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
-	exit $$status
+	exit $$result
