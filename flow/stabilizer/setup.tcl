@@ -114,7 +114,7 @@ set hold_margin 0.10
 
 # ECO rounds on the extracted wires, each routed again, until setup keeps a margin for the
 # difference between the flow's extraction and sign-off's
-set eco_rounds 5
+set eco_rounds 8
 set eco_setup_margin 0.10
 
 # Antenna repair: the SRAM inputs have the gate area of the run-time LEF copy
