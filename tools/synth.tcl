@@ -39,7 +39,7 @@ set sources [lsort [glob rtl/*.sv]]
 set packages [lsearch -all -inline $sources *_pkg.sv]
 read_slang -top stabilizer {*}$packages {*}[lmap source $sources {expr {$source in $packages ? [continue] : $source}}]
 
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+read_sdc -read_dir /opt/signoff constraints/synth.sdc
 synthesize -stages [file join $out_dir stages]
 
 report_results > [file join $out_dir results.rpt]
