@@ -120,10 +120,24 @@ foreach family $families {
     dict set stats $name depth 0
     dict set stats $name buffers 0
     dict set stats $name path ""
+    dict set stats $name clocks {}
+    dict set stats $name spread 0.0
     dict set stats $name starts {}
 }
 foreach path_end $ends {
     set path [$path_end path]
+    # Clock arrival at the launching register's clock pin (none for a port), and at the capturing one's
+    set launch_clock 0.0
+    set launch_cells [get_cells -quiet -of_objects [[$path start_path] pin]]
+    if {[llength $launch_cells]} {
+        foreach pin [get_pins -of_objects $launch_cells] {
+            if {[sta::is_clock $pin]} {
+                set launch_clock [get_property $pin arrival_max_rise]
+                break
+            }
+        }
+    }
+    set capture_clock [expr {[sta::time_sta_ui [$path_end target_clk_arrival]] - [sta::time_sta_ui [$path_end target_clk_time]]}]
     # The timer gives the pins from the endpoint back to the clock source
     set pins [lreverse [$path pins]]
     set slack [sta::time_sta_ui [$path_end slack]]
@@ -173,11 +187,14 @@ foreach path_end $ends {
         dict set stats $family depth $depth
         dict set stats $family buffers $buffers
         dict set stats $family path "$start -> $end"
+        dict set stats $family clocks [list $launch_clock $capture_clock]
     }
+    # Launch later than capture takes the difference off the path's time
+    dict set stats $family spread [expr {[dict get $stats $family spread] + max(0.0, $launch_clock - $capture_clock)}]
     regsub -all {\[[0-9]+\]} [regsub {/[^/]*$} $start {}] {[*]} start_group
     regsub {\$_[A-Z_]+_$} $start_group {} start_group
     dict set stats $family starts [dict incr starts_$family $start_group]
-    lappend rows [list $family $slack $depth $buffers $start $end]
+    lappend rows [list $family $slack $depth $buffers [format %.4f $launch_clock] [format %.4f $capture_clock] $start $end]
 }
 
 # The families must hold every failing endpoint
@@ -191,7 +208,7 @@ if {$counted != $failing} {
 
 # Table and endpoint list
 set channel [open [file join $out endpoints.csv] w]
-puts $channel "family,slack_ns,logic_cells,buffers,startpoint,endpoint"
+puts $channel "family,slack_ns,logic_cells,buffers,launch_clock_ns,capture_clock_ns,startpoint,endpoint"
 foreach row $rows {
     puts $channel [join $row ,]
 }
@@ -221,6 +238,9 @@ foreach family $families {
     }
     puts $channel "$name: [lindex $family 1]"
     puts $channel "  worst path: [dict get $stats $name path]"
+    lassign [dict get $stats $name clocks] launch capture
+    puts $channel [format "  its clock: launch %.3f ns, capture %.3f ns after the edge; launch later than capture by %.3f ns on average over the family" \
+        $launch $capture [expr {[dict get $stats $name spread] / [dict get $stats $name count]}]]
     set starts [dict get $stats $name starts]
     set ranked [lsort -stride 2 -index 1 -integer -decreasing $starts]
     foreach {group number} [lrange $ranked 0 9] {
