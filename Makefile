@@ -22,7 +22,7 @@ KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
-BLOCK_FLOW := $(addprefix flow/$(BLOCK)/,setup.tcl outline.tcl floorplan.tcl)
+BLOCK_FLOW := $(addprefix flow/$(BLOCK)/,setup.tcl outline.tcl floorplan.tcl pins.tcl)
 
 .PHONY: views synth outline freeze-outline floorplan place cts groute route eco final check-floorplan equivalence ci-flow early clean
 
@@ -176,6 +176,17 @@ equivalence-previous: $(BUILD)/place/place.odb
 	git archive $(PREVIOUS_RELEASE) rtl | tar -x -C $(PREVIOUS_RTL)
 	$(call logged,$(call equivalence,$(BUILD)/place/place.v,$(BUILD)/synth/stages,$(BUILD)/equivalence_previous,$(PREVIOUS_RTL)/rtl),equivalence_previous)
 
+# Pin plan from the abstract of the release whose pins every later release keeps
+PIN_RELEASE ?= cff2fe8
+
+.PHONY: pin-plan
+
+pin-plan:
+	@mkdir -p $(BUILD)/pin_plan
+	git show $(PIN_RELEASE):views/$(BLOCK).lef > $(BUILD)/pin_plan/$(BLOCK).lef
+	python3 scripts/pin_plan.py $(BUILD)/pin_plan/$(BLOCK).lef --output flow/$(BLOCK)/pins.tcl \
+	    --source "the abstract of release 1.1 (views/$(BLOCK).lef at commit $(PIN_RELEASE))"
+
 # Constraints and taps on the placed DEF
 early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
@@ -197,7 +208,8 @@ include scripts/signoff.mk
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Continuous integration: function checks, the arithmetic units, the flow through placement with its checks,
-# equivalence, the early sign-off on the placed design, and the reset and scan checks
-ci: signoff-function arithmetic-check ci-flow early reset-xcheck scan-shift
+# Continuous integration: function checks, the arithmetic units, the pin plan against the committed
+# abstract, the flow through placement with its checks, equivalence, the early sign-off on the
+# placed design, and the reset and scan checks
+ci: signoff-function arithmetic-check check-pin-plan ci-flow early reset-xcheck scan-shift
 	@echo "ci: all checks passed"

@@ -121,3 +121,55 @@ that does not exist:
    endpoint_families: 0 s, exit 2
 
 The second stop (families that leave endpoints out) was not provoked.
+
+Pins held to the pin plan
+-------------------------
+
+``make check-floorplan`` holds every signal pin's layer and shape to the pin
+plan (``flow/stabilizer/pins.tcl``) within 0.5 nm. On the placed database
+built with the plan it passes (all 163 signal pins). Its first version
+compared pin centres with a 1.5 nm tolerance, and the first layout built
+from a plan of centres and sizes failed it, because the pin placer had
+lengthened the south edge's met2 pins by 5 nm about their centre: the plan
+now draws each shape as release 1.1's abstract gives it. With
+``dil_data[0]`` moved from y = 948.26 to 950.00 um in a copy of the placed
+DEF, it fails:
+
+::
+
+   check: MISS pins off the pin plan (163 signal pins, 163 planned): {dil_data[0] at 0.0 949.85 0.8 950.15, planned 0 948.11 0.8 948.41}
+   check: FAIL, 1 misses
+
+The sign-off's ``pin_moved`` fault plants the same move in the final DEF.
+
+With a second met3 rectangle added to ``dil_data[0]`` in a copy of the final
+DEF, the same check fails:
+
+::
+
+   check: MISS pins off the pin plan (163 signal pins, 163 planned): {dil_data[0] has 2 shapes, planned one}
+   check: FAIL, 1 misses
+
+Pin plan against the committed abstract
+---------------------------------------
+
+``make check-pin-plan`` writes the plan of the committed abstract
+(``views/stabilizer.lef``) and compares it with the committed pin plan. It
+passes on the views rebuilt from the release 1.2 layout, and it failed on
+the views of the layout built before the plan existed (134 pins elsewhere).
+With ``dil_data[0]`` moved by one met3 track (0.68 um) in the abstract:
+
+::
+
+   check-pin-plan: views/stabilizer.lef and the pin plan differ on 1 pins:
+   < frozen_pin {dil_data[0]} met3 0 948.11 0.8 948.41
+   > frozen_pin {dil_data[0]} met3 0 948.79 0.8 949.09
+   make: *** [scripts/checks.mk:56: check-pin-plan] Error 1
+
+``scripts/pin_plan.py`` stops on a pin whose geometry it does not take. On a
+copy of release 1.1's abstract with a second rectangle under
+``dil_data[0]``:
+
+::
+
+   pin_plan: pin dil_data[0] has 2 rectangles, expected one

@@ -9,6 +9,13 @@ overflow, setup of at least +0.20 ns at ss_100C_1v60 and hold of at least
 pins unchanged. This record gives each attempt: the cause read off a
 report, the change, and the figures before and after.
 
+Correction (release 1.2): the pins were not unchanged. The pin placer of
+the 1.1 flow ordered the pins by the netlist within their edge regions, and
+123 of the 165 pins of release 1.1 stand elsewhere than in release 1.0
+(comparison of the two releases' committed abstracts). Their edges, layers
+and regions were unchanged. From release 1.2 on, the pins are drawn from a
+plan of release 1.1's abstract (specification, section Floorplan).
+
 The starting point is ``runs/power_breakdown_1_0.rst``. Of the logic and
 clock power, the clock tree took 15.4 mW and the flops' clock pins 12.7 mW.
 Each SRAM took 1.53 mW of clock power by its typical view although it was

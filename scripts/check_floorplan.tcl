@@ -202,6 +202,53 @@ if {[dict exists $sides elsewhere]} {
     pass "pins: [join [lmap {place names} $sides {string cat [llength $names] " " $place}] {, }]"
 }
 
+# Pin positions: each signal pin's shape where the pin plan puts it
+set plan_file [file join $flow_root flow $flow_block pins.tcl]
+set planned [dict create]
+set channel [open $plan_file r]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^frozen_pin \{(\S+)\} (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1]} {
+        dict set planned $name [list $layer $x0 $y0 $x1 $y1]
+    }
+}
+close $channel
+set moved {}
+set signal_pins 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr signal_pins
+    set name [$term getName]
+    if {![dict exists $planned $name]} {
+        lappend moved "$name (not in the plan)"
+        continue
+    }
+    lassign [dict get $planned $name] layer x0 y0 x1 y1
+    set shapes [concat {*}[lmap pin [$term getBPins] {$pin getBoxes}]]
+    if {[llength $shapes] != 1} {
+        lappend moved "$name has [llength $shapes] shapes, planned one"
+        continue
+    }
+    set box [lindex $shapes 0]
+    if {[[$box getTechLayer] getName] ne $layer} {
+        lappend moved "$name on [[$box getTechLayer] getName], planned $layer"
+        continue
+    }
+    set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}]
+    foreach value $found want [list $x0 $y0 $x1 $y1] {
+        if {abs($value - $want) > 0.0005} {
+            lappend moved "$name at [join $found { }], planned $x0 $y0 $x1 $y1"
+            break
+        }
+    }
+}
+if {[llength $moved] || $signal_pins != [dict size $planned]} {
+    miss "pins off the pin plan ($signal_pins signal pins, [dict size $planned] planned): [lrange $moved 0 4]"
+} else {
+    pass "pins: all $signal_pins signal pins where the pin plan puts them"
+}
+
 # Routing layers: signals on met1 to met4, supply pins only on met5 strap ends
 set before $misses
 if {$signal_layers ne "met1-met4"} {

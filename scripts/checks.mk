@@ -46,6 +46,21 @@ arithmetic-check:
 	    || { cat $(ARITHMETIC_WORK).log; exit 1; }
 	$(call logged,$(ARITHMETIC_WORK)/Varithmetic_tb,arithmetic_check)
 
+# The pin plan against the committed abstract: the plan was written from release 1.1's abstract,
+# and every later abstract must give the same signal pins
+.PHONY: check-pin-plan
+
+check-pin-plan:
+	@mkdir -p $(BUILD)/pin_plan
+	python3 scripts/pin_plan.py views/$(BLOCK).lef --source "views/$(BLOCK).lef" --output $(BUILD)/pin_plan/views_pins.tcl
+	@if diff <(grep -v '^#' flow/$(BLOCK)/pins.tcl) <(grep -v '^#' $(BUILD)/pin_plan/views_pins.tcl) > $(BUILD)/pin_plan/differences.txt; then \
+	    echo "check-pin-plan: every signal pin of views/$(BLOCK).lef is where the pin plan puts it"; \
+	else \
+	    echo "check-pin-plan: views/$(BLOCK).lef and the pin plan differ on $$(grep -c '^<' $(BUILD)/pin_plan/differences.txt) pins:"; \
+	    head -n 6 $(BUILD)/pin_plan/differences.txt; \
+	    exit 1; \
+	fi
+
 # Failing setup endpoints of a sign-off run's layout at ss, grouped by stage family, under one
 # grade's functional constraints
 FAMILY_RUN ?= build/signoff/stabilizer_100mhz

@@ -60,6 +60,14 @@ needs = ["build/stabilizer/final/stabilizer.def"]
 release = true
 
 [[fault]]
+name = "pin_moved"
+build = "sed -i -E '/^    - dil_data[[]0[]] [+] NET/,/FIXED/ s/[+] FIXED [(] ([0-9]+) ([0-9]+) [)]/+ FIXED ( \\1 950000 )/' build/stabilizer/final/stabilizer.def"
+command = "make -o build/stabilizer/place/place.odb check-floorplan CHECK_LAYOUT=build/stabilizer/final/stabilizer.def THREADS=4"
+says = "pins off the pin plan"
+needs = ["build/stabilizer/final/stabilizer.def"]
+release = true
+
+[[fault]]
 name = "slot_idle_cycle"
 patch = "tests/faults/slot_idle_cycle.patch"
 fails = "bench:run/test=workload"

@@ -145,36 +145,29 @@ if {$keep_gaps_free} {
     }
 }
 
-# Place the pins: dilation bus split across the gaps beside S0, upsampler beside S1, the rest south
-proc bus_bits {pattern} {
-    lmap term [get_ports $pattern] {get_name $term}
+# Place the pins where release 1.1 put them, so that every release of the die keeps its pins: the
+# dilation bus in the gaps beside S0, the upsampler's beside S1, the rest south. Each shape is
+# drawn as the plan gives it, since the pin placer lengthens small pins about their centre.
+proc frozen_pin {name layer left bottom right top} {
+    set term [[ord::get_db_block] findBTerm $name]
+    if {$term eq "NULL"} {
+        error "floorplan: the pin plan names $name, which is no port"
+    }
+    foreach pin [$term getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+        [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+    $pin setPlacementStatus FIRM
 }
-set dilation_low [concat dil_valid [bus_bits {dil_data[*]}]]
-set dilation_high [lrange $dilation_low 33 end]
-set dilation_low [lrange $dilation_low 0 32]
-lappend dilation_high dil_ready
-set upsampler_low [concat ups_valid [bus_bits {ups_data[*]}] ups_ready]
-set upsampler_high [lrange $upsampler_low 17 end]
-set upsampler_low [lrange $upsampler_low 0 16]
-set low_gap [format "%.2f-%.2f" $band_bottom $strip_bottom]
-set high_gap [format "%.2f-%.2f" $strip_top $band_top]
-set_io_pin_constraint -region left:$low_gap -pin_names $dilation_low
-set_io_pin_constraint -region left:$high_gap -pin_names $dilation_high
-set_io_pin_constraint -region right:$low_gap -pin_names $upsampler_low
-set_io_pin_constraint -region right:$high_gap -pin_names $upsampler_high
-
-set south_left [expr {$core_left + 2 * $macro_width + $channel - $core_margin}]
-set south_right [expr {$core_left + 2 * $macro_width + 2 * $channel + $core_margin}]
-set south_pins [concat clk rst_n reg_clk reg_rst_n reg_req reg_we reg_ack scan_en test_mode \
-    [bus_bits {reg_addr[*]}] [bus_bits {reg_wdata[*]}] [bus_bits {reg_rdata[*]}] \
-    [bus_bits {scan_in[*]}] [bus_bits {scan_out[*]}]]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $south_left $south_right] -pin_names $south_pins
-
-set placed_pins [llength [concat $dilation_low $dilation_high $upsampler_low $upsampler_high $south_pins]]
+source [file join $flow_root flow $flow_block pins.tcl]
+set placed_pins [llength [lmap term [[ord::get_db_block] getBTerms] {
+    expr {[[$term getNet] getSigType] in {POWER GROUND} || [$term getFirstPinPlacementStatus] eq "NONE" ? [continue] : $term}
+}]]
 if {$placed_pins != [llength [get_ports *]]} {
-    error "floorplan: pin plan holds $placed_pins of [llength [get_ports *]] ports"
+    error "floorplan: the pin plan places $placed_pins of [llength [get_ports *]] ports"
 }
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 1 -min_distance_in_tracks
 
 # Join every supply pin to the two supply nets
 add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
