@@ -6,6 +6,11 @@ synth = "build/stabilizer/synth/stabilizer.v"
 def = "build/stabilizer/final/stabilizer.def"
 gds = "build/stabilizer/final/stabilizer.gds"
 
+# Equal-cost ties between the left vector and the lowest SAD, decided by the candidate number
+[[extra_bench]]
+top = "stabilizer_tie_tb"
+files = ["tests/tie/stabilizer_tie_tb.sv"]
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/stabilizer/views/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"

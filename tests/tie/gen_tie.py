@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+# Tie-break case
+
+import argparse
+import os
+import random
+import sys
+
+sys.dont_write_bytecode = True
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(REPOSITORY, "model"))
+import stabilizer_model as model
+import gen_cases
+
+SEED = 7331
+BIAS = 20
+SOURCE = "from tests/tie/gen_tie.py"
+PASS_SETTINGS = model.Settings(True, 0, [0] * model.GAIN_ENTRIES)
+SETTINGS = model.Settings(False, BIAS, gen_cases.gain_curve(240, 200))
+INDEX_BITS = 9
+LEAST_PER_BIT = 4
+
+
+# Order entries as the final comparison does
+
+def index_of(n):
+    return (n // model.ROW_CANDIDATES) << 5 | n % model.ROW_CANDIDATES
+
+
+def key(cost, n):
+    return (0 if cost < 0 else 1) << 21 | (cost & 0xFFF) << INDEX_BITS | index_of(n)
+
+
+def crossing_bit(high, low):
+    # Return the highest bit where the two keys differ when the higher key
+    # has it set and is below the other key in every bit beneath it, else None.
+    if high <= low:
+        return None
+    bit = (high ^ low).bit_length() - 1
+    mask = (1 << bit) - 1
+    return bit if bit > 0 and high & mask < low & mask else None
+
+
+# Pair a left vector with the lowest SAD
+
+def pairs_at(bx, by, bit):
+    found = []
+    for low in range(model.CANDIDATES):
+        if model.is_excluded(bx, by, low):
+            continue
+        for high in range(low + 1, model.CANDIDATES):
+            if model.is_excluded(bx, by, high) or model.is_excluded(bx - 1, by, high):
+                continue
+            if crossing_bit(index_of(high), index_of(low)) == bit:
+                found.append((high, low))
+    return found
+
+
+def tie_block(rng, reference, bx, by, left, upper, rivals):
+    # Make the left vector's SAD exceed the lowest one by exactly BIAS, so
+    # that both entries have one cost and the lower n must win.
+    for rival in rivals:
+        target = model.reference_block(reference, bx, by, left)
+        base = model.reference_block(reference, bx, by, rival)
+        distance = sum(abs(a - b) for a, b in zip(target, base))
+        if distance < BIAS or (distance - BIAS) % 2:
+            continue
+        values = gen_cases.balanced_block(rng, reference, bx, by, left, rival, BIAS)
+        sads = model.candidate_sads(values, reference, bx, by)
+        neighbours = model.counted_neighbours(sads, left, upper)
+        winner, lowest = model.resolve_hardware(sads, neighbours, BIAS)
+        if winner == rival and lowest == rival:
+            return values
+    return None
+
+
+def tie_field(rng, reference):
+    # Alternate along each row a block that copies a vector and a block
+    # whose lowest SAD ties with that vector's biased cost, moving the tie
+    # rows by one block from row to row. Each copied vector is drawn for
+    # one bit at which its key first differs from the tie's other entry.
+    planned = {}
+    counter = [0]
+
+    def plan(bx, by, left, upper, before):
+        if (bx + by) % 2 == 1 and (bx, by) in planned and left == planned[(bx, by)][0]:
+            rivals = [low for high, low in planned[(bx, by)][1] if high == left]
+            rng.shuffle(rivals)
+            values = tie_block(rng, reference, bx, by, left, upper, rivals)
+            if values is not None:
+                return values
+        if (bx + by) % 2 == 0 and bx + 1 < model.BLOCKS_X:
+            bit = 1 + counter[0] % (INDEX_BITS - 1)
+            counter[0] += 1
+            pairs = pairs_at(bx + 1, by, bit)
+            if pairs:
+                high, _ = rng.choice(pairs)
+                planned[(bx + 1, by)] = (high, pairs)
+                return gen_cases.clear_copy(rng, reference, bx, by, high, BIAS, 4, 0.0)
+        n = gen_cases.valid_vector(bx, by, rng.randint(-model.RANGE_X, model.RANGE_X),
+                                   rng.randint(-model.RANGE_Y, model.RANGE_Y))
+        return gen_cases.clear_copy(rng, reference, bx, by, n, BIAS, 4, 0.0)
+
+    headroom = [255] * (model.WIDTH * model.HEIGHT)
+    return gen_cases.build_field(reference, BIAS, headroom, plan)
+
+
+# Check the ties
+
+def tie_count(field, reference, result):
+    # Count the blocks where the left entry ties the lowest SAD on cost, the
+    # upper entry does not win, and the left vector would blend differently.
+    counts = [0] * INDEX_BITS
+    for k in range(model.BLOCKS):
+        bx, by = model.block_position(k)
+        left, upper = model.neighbour_vectors(result.vectors, k)
+        if left is None:
+            continue
+        block = model.current_block(field.samples, bx, by)
+        sads = model.candidate_sads(block, reference, bx, by)
+        lowest = result.unbiased[k]
+        if sads[left] is None or result.vectors[k] != lowest:
+            continue
+        best_key = key(sads[lowest], lowest)
+        left_key = key(sads[left] - BIAS, left)
+        bit = crossing_bit(left_key, best_key)
+        if bit is None or bit >= INDEX_BITS:
+            continue
+        if upper is not None and sads[upper] is not None:
+            upper_key = key(sads[upper] - BIAS, upper)
+            if upper_key < best_key and upper_key < left_key:
+                continue
+        headroom = model.current_block(field.headroom, bx, by)
+        kept = model.blend_block(block, headroom, model.reference_block(reference, bx, by, lowest),
+                                 SETTINGS.gains)
+        taken = model.blend_block(block, headroom, model.reference_block(reference, bx, by, left),
+                                  SETTINGS.gains)
+        if kept != taken:
+            counts[bit] += 1
+    return counts
+
+
+# Write files
+
+def write_case(stream, results, folder):
+    os.makedirs(folder, exist_ok=True)
+    prefix = os.path.join(folder, "stream0_")
+    files = [
+        ("in.hex", [beat for field, _ in stream for beat in model.input_beats(field)], 16,
+         "input beats"),
+        ("out.hex", [beat for result in results for beat in model.output_beats(result.output)], 8,
+         "output beats"),
+        ("set.hex", [word for _, settings in stream for word in settings.words()], 4, "settings"),
+        ("vec.hex", [n for result in results for n in result.vectors], 2, "vectors"),
+    ]
+    for suffix, words, digits, what in files:
+        model.write_hex(prefix + suffix, words, digits, "tie stream 0 %s, %s" % (what, SOURCE))
+        print("  wrote %s (%d words)" % (os.path.relpath(prefix + suffix), len(words)))
+    model.write_hex(os.path.join(folder, "meta.hex"), [1, len(stream), 0], 1,
+                    "tie streams and fields, %s" % SOURCE)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the tie-break case.")
+    parser.add_argument("--output", default=os.path.dirname(os.path.abspath(__file__)),
+                        help="folder that receives the case files")
+    arguments = parser.parse_args()
+    rng = random.Random(SEED)
+
+    # Build a textured reference, then the field of ties
+    print("case tie")
+    first = model.Field(gen_cases.texture(rng, model.WIDTH, model.HEIGHT, 4, 40.0, 60.0),
+                        gen_cases.headroom_field(rng, 0.6))
+    results = [model.run_field(first, PASS_SETTINGS, None)]
+    reference = results[0].output
+    second = tie_field(rng, reference)
+    results.append(model.run_field(second, SETTINGS, reference))
+    stream = [(first, PASS_SETTINGS), (second, SETTINGS)]
+
+    # Require ties at every index bit
+    counts = tie_count(second, reference, results[1])
+    print("  field 1: bias %d, %d tie blocks, by first differing key bit: %s"
+          % (BIAS, sum(counts), ", ".join("%d in %d" % (counts[bit], bit)
+                                          for bit in range(1, INDEX_BITS))))
+    if min(counts[1:]) < LEAST_PER_BIT:
+        print("FAIL a key bit has fewer than %d tie blocks" % LEAST_PER_BIT)
+        return 1
+
+    write_case(stream, results, arguments.output)
+    problems = model.check_case(arguments.output)
+    for text in problems:
+        print("  FAIL %s" % text)
+    if problems:
+        return 1
+    print("  model run from the files agrees")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
