@@ -291,11 +291,12 @@ read_liberty [dict get $view_libs $view_corner]
 read_verilog $top_file
 link_design view_top
 
-# Time the top with the hand-off constraints' clocks, loads and drivers, the clock ports undriven as in
-# the views. The views' clock-to-output arcs carry no derate, so the top applies the block's own cell
-# and net derates, as a chip that keeps the same on-chip variation will.
+# Time the top with the hand-off constraints' grade settings, clocks, loads and drivers, the clock
+# ports undriven as in the views. The views' clock-to-output arcs carry no derate, so the top applies
+# the block's own cell and net derates, as a chip that keeps the same on-chip variation will.
 foreach line [split [read_text $handoff_sdc_file] "\n"] {
-    if {[regexp {^\s*(create_clock|set_load)\s} $line] || ([regexp {^\s*set_timing_derate\s} $line] && ![string match {*\[get_*} $line])} {
+    if {[regexp {^\s*set\s+\w+\s+[0-9.]+\s*$} $line] || [regexp {^\s*(create_clock|set_load)\s} $line]
+        || ([regexp {^\s*set_timing_derate\s} $line] && ![string match {*\[get_*} $line])} {
         eval $line
     } elseif {[regexp {^\s*set_driving_cell\s} $line]} {
         eval [undriven_clocks $line]
