@@ -16,7 +16,9 @@ went to a reviewer who had no part in them (F1 to F12, then G1 to G5 for the
 flush strip macros). The reading of the first full pass gave L1 to L5, and
 the reading of release 1.0 gave P-1 to P-5. The clock changes of release 1.1
 (the SRAM clock gates and the derived slew aim) went to a fresh reviewer with
-the requirements and the changed sections (K1 to K6).
+the requirements and the changed sections (K1 to K6). The reading of
+release 1.1 gave Q-1 to Q-3, and a reviewer given only the requirements, the
+plan and the limits of the 100 MHz grade gave S-1 to S-4.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +438,9 @@ Reading of release 1.0
      - medium
      - The specification derives an aim of 200 ps at ss from sign-off's
        150 ps at tt and the flops' tables. Clock cells fell from 2,059 to
-       1,465 and clock power from 15.4 to about 11.8 mW. Every register
+       1,465 and clock power from 15.37 to 11.21 mW (whole sign-off of
+       release 1.1, ``make signoff --record`` in a clean checkout of
+       ce0c34d). Every register
        clock pin meets the aim, and 88 upper tree nets miss it.
      - runs/recovery_1_1.rst; ``make check-clocks``; signoff/pending
    * - P-3
@@ -458,3 +462,171 @@ Reading of release 1.0
        at ss in ``func``, the worst hold path at ff and the worst ``shift``
        path (``scripts/path_excerpts.py``).
      - runs/paths_1_0.rst; runs/release_1_1.rst
+
+Reading of release 1.1
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q-1
+     - The register spread at ss grew from 318 to 501 ps and the upper
+       clock nets reach 472 ps; at 10 ns the spread comes straight off the
+       stage budget, and the repeater attempt of release 1.1 did not name
+       the paths that lost setup.
+     - medium
+     - The paths that the clock's insertion and spread move were read off
+       the 10 ns timing before the tree was touched: on the worst path of
+       release 1.1 the broadcast registers are clocked 0.44 ns after the
+       engines' registers. On the release 1.2 layout the launching
+       registers of the arithmetic families are clocked 0.3 to 0.7 ns after
+       the capturing ones on average, each family keeps at least +0.47 ns
+       after it, and the register spread is 640 ps. The tree's structure was
+       kept, since the rebuilt arithmetic met 10 ns with it; the reading and
+       the figures are in the 100 MHz closure record.
+     - runs/timing_10ns_1_1.rst; runs/closure_100mhz.rst; ``make check-clocks``
+   * - Q-2
+     - The P-2 row quoted an attempt's clock power (about 11.8 mW) as the
+       release's.
+     - low
+     - The row gives the release's 11.21 mW with its run.
+     - this record, row P-2; runs/recovery_1_1.rst
+   * - Q-3
+     - The release 1.1 record gave the worst path as 10.19 ns from clock pin
+       to data pin; its parts and its table give 10.93 ns.
+     - low
+     - Corrected to 10.93 ns.
+     - runs/signoff_1_1.rst, section Faster grade
+
+Review of the 100 MHz grade plan
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S-1
+     - Every stage was sized to about 10 ns of logic; at 10 ns about 7.6 ns
+       are left, so rebuilding the worst path alone does not reach 100 MHz,
+       and the failing endpoints were neither counted nor known.
+     - high
+     - Release 1.1 was timed with the 10 ns constraints and its 1,569
+       failing endpoints grouped by stage family; the specification states
+       the 10 ns stage budget. Every failing arithmetic family was rebuilt
+       as a prefix or carry-save structure, bit-exact with release 1.1
+       (proved against its RTL). No register was added.
+     - runs/timing_10ns_1_1.rst; ``make endpoint-families``;
+       ``make arithmetic-check``; ``make equivalence-previous``; the
+       100 MHz whole sign-off
+   * - S-2
+     - The upsampler's budget had been scaled with the period as if it were
+       a share.
+     - medium
+     - Both grades keep 5.6 ns each way on ``ups_*``; the dilation interface
+       keeps its 35% share (6.5 ns at 100 MHz).
+     - the locked 100 MHz limits; ``constraints/func_100mhz.sdc``; the
+       100 MHz sign-off's port items
+   * - S-3
+     - One hand-off SDC fixed the period and the crossing, reset and
+       test-control bounds at 12.5 ns.
+     - low
+     - ``make handoff`` writes one functional SDC for each grade
+       (``func.sdc`` and ``func_100mhz.sdc``, each setting the period, the
+       dilation budget and the crossing bound as variables) and the shared
+       shift SDC beside the shared GDS, LEF, Liberty, netlist and SPEF.
+     - ``make handoff``; doc/integration.rst
+   * - S-4
+     - The worst path's figure in the release 1.1 record (as Q-3).
+     - low
+     - Corrected; the plan and the release 1.2 record state the cut from
+       10.93 ns.
+     - runs/signoff_1_1.rst; runs/release_1_2.rst
+
+Pin plan of release 1.2
+-----------------------
+
+Release 1.2 must keep release 1.1's pins. The pin plan, which draws every
+signal pin from release 1.1's abstract in place of the pin placer, went to
+a reviewer who had no part in it, with the requirements and the changed
+sections and files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The views and pin tables in the work tree had been written from the
+       layout built before the plan: 134 of 163 signal pins elsewhere than
+       in release 1.1.
+     - high
+     - The views and the integration tables were rebuilt from the layout
+       built with the plan before they were committed.
+     - ``make check-pin-plan``; sign-off ``rebuilt``
+   * - V2
+     - Nothing after placement held the pins to release 1.1: the view check
+       compares the abstract only with the layout it was written from, which
+       is how release 1.1's pin moves passed.
+     - medium
+     - The own checks run the floorplan check on the final DEF, the
+       sign-off's ``pin_moved`` fault plants a moved pin there, and
+       ``make check-pin-plan`` holds the committed abstract to the plan.
+     - ``make own-checks``; fault ``pin_moved``; ``make check-pin-plan`` in
+       ``make ci``
+   * - V3
+     - The floorplan check compares the layout with the same file that the
+       flow draws from, so an edited plan passes both.
+     - medium
+     - ``make check-pin-plan`` compares the plan with the committed
+       abstract, which the sign-off holds equal to the rebuilt one;
+       ``make pin-plan`` writes the plan anew from release 1.1's abstract.
+     - runs/checks_bad_inputs.rst
+   * - V4
+     - No procedure for a port that is added or removed later.
+     - low
+     - The specification says that such a change fails the floorplan until
+       the plan is extended by hand and a new abstract goes to integration.
+     - specification, section Floorplan
+   * - V5
+     - The plan's writer read shapes loosely: a second rectangle or a polygon
+       on a pin would have been dropped without a word.
+     - low
+     - It reads each pin's statements, stops on any geometry other than one
+       rectangle, and checks that it read every PIN entry.
+     - runs/checks_bad_inputs.rst (two rectangles)
+   * - V6
+     - The documents said "every pin" and "unchanged" where only signal pins
+       are planned and release 1.1 had moved 123 pins of release 1.0.
+     - low
+     - The specification speaks of signal pins from release 1.1 on, the
+       release 1.1 recovery record carries a correction, and the
+       integration notes tell a top built on release 1.0.
+     - specification, section Floorplan; doc/integration.rst
+   * - V7
+     - The floorplan check compared only a pin's bounding box and layers, so
+       an extra rectangle inside the planned box would pass.
+     - low
+     - It requires exactly one shape on the planned layer.
+     - runs/checks_bad_inputs.rst (second rectangle)
+
+The reviewer also checked and found sound: release 1.1's abstract gives the
+same pin shapes as its DEF, the track grids and the macros are unchanged,
+every planned pin centre is on a track of its layer, the met2 pins clear
+the minimum area (0.0679 against 0.0676 um2) and the met3 pins meet it
+exactly (0.240 um2), and no later stage moves a signal pin. Antenna, pin
+access and DRC on the new layout were left to the whole sign-off.

@@ -7,7 +7,9 @@ finds one motion vector for each 4x4 block against the previous stabilized
 field, blends the motion-compensated previous block into the current one,
 sends the result to the upsampler and writes it back as the reference for
 the next field. The block is implemented flat as ``stabilizer`` on
-sky130hd at 80 MHz, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros.
+sky130hd, with ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, as one
+layout signed off in two speed grades: 80 MHz, the product's, and 100 MHz
+(section "Speed grades").
 
 This document is the reference for the RTL, the reference model and the
 testbench. The RTL is frozen at ten engines with the column-run candidate
@@ -413,7 +415,7 @@ Clocks and resets
      - Period
      - Domain
    * - ``clk``
-     - 12.5 ns
+     - 12.5 ns (80 MHz grade) or 10.0 ns (100 MHz grade)
      - everything but the register port's ``reg_clk`` side
    * - ``reg_clk``
      - 50 ns, asynchronous to ``clk``
@@ -473,7 +475,7 @@ Test modes
      - ``scan_en``
      - ``test_mode``
    * - ``func``
-     - 12.5 ns
+     - 12.5 ns or 10.0 ns, by grade
      - 50 ns
      - 0
      - 0
@@ -593,19 +595,27 @@ pins, tie cells, the buffers and capture flops of the south-edge ports,
 and the clock trunk's buffers in the south row's middle channel. The
 search window and the SAD array fill the middle of the band, with the
 window's words and the engines in column order (engine 0 and word 0 at the
-east). The port registers and read-data flops sit along the macros' pin
-edges. The input buffer, block register, blend, output buffer, sequencer,
-vector line and minimum select sit at the west of the band between S0 and
-the window, so the upsampler's 34 nets cross the band to the east edge.
-The capture registers of the dilation bus sit at the mouths of the gaps
-east of S0, and the register port lies between the west units and its
-south-edge pins.
+west in the release 1.2 layout; the placer chooses the direction). The
+port registers and read-data flops sit along the macros' pin edges. In
+the release 1.2 layout the input buffer, block register and blend sit at
+the west of the band beside S0, and the minimum select, vector line and
+output buffer at its east end beside S1, next to the ``ups_*`` pins.
 
 ``dil_*`` pins lie on the west edge, split between the heights of the two
 gaps beside S0. ``ups_*`` pins lie on the east edge, split the same way
 between the gaps beside S1. The register port, scan, ``test_mode``, both
 clocks and both resets lie on the south edge in the south row's middle
-channel and the margin beside it.
+channel and the margin beside it. From release 1.1 on, every signal pin
+keeps its shape and position: the pin plan (``flow/stabilizer/pins.tcl``,
+written by ``make pin-plan`` from release 1.1's abstract) draws each pin
+at the floorplan, the floorplan check holds the placed and the final
+layout's signal pins to it, and ``make check-pin-plan`` holds the committed
+abstract to it. The supply pins are the met5 strap ends, which the grid
+places. Release 1.1 had moved 123 of the 165 pins of release 1.0 within
+their edge regions, because the pin placer then ordered them by the
+netlist. A port added or removed later fails the floorplan until the pin
+plan is extended by hand and the change is given to integration as a new
+abstract.
 Signals route on met1 to met4. The power grid has met1 rails on the rows,
 met4 straps over the rows and met5 straps across the die, joined to the
 field macros' met4 rings and laid over the rotated strip macros' rings.
@@ -708,10 +718,49 @@ the mean clock arrival at the registers, so the registers on
 port paths must stay within 3% of the period or 500 ps of that mean, as
 sign-off allows with macros.
 
-At ss_100C_1v60 a path has 12.5 ns less 0.375 ns of uncertainty, about
-0.5 ns of data-path derate and 0.25 ns of clock-path derate, 1.25 ns of
-scan flop clock-to-output and setup and about 0.5 ns of skew, which leaves
-about 9.6 ns of logic and wire per stage.
+At ss_100C_1v60 a path of the 80 MHz grade has 12.5 ns less 0.375 ns of
+uncertainty, about 0.5 ns of data-path derate and 0.25 ns of clock-path
+derate, 1.25 ns of scan flop clock-to-output and setup and about 0.5 ns of
+skew, which leaves about 9.6 ns of logic and wire per stage.
+
+At 10.0 ns (the 100 MHz grade) the same terms leave much less. The
+uncertainty (0.375 ns), the flop's clock-to-output and setup (1.25 ns) and
+the skew (about 0.4 to 0.5 ns) do not shrink with the period, and the
+derate shrinks only with the path: 10.0 less 0.375, about 0.4 of derate,
+1.25 and about 0.4 of skew leaves about 7.6 ns of logic and wire a stage,
+five to six full-adder delays at ss (a ``fa_1`` carry takes about 1.0 ns
+there). The stage budget at 10 ns is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term at ss_100C_1v60
+     - 80 MHz
+     - 100 MHz
+   * - Period
+     - 12.5 ns
+     - 10.0 ns
+   * - Setup uncertainty
+     - 0.375 ns
+     - 0.375 ns
+   * - Data-path derate (5% of the path)
+     - about 0.5 ns
+     - about 0.4 ns
+   * - Scan flop clock-to-output and setup
+     - 1.25 ns
+     - 1.25 ns
+   * - Register spread on the path
+     - about 0.5 ns
+     - about 0.4 ns
+   * - Logic and wire left for a stage
+     - about 9.6 ns
+     - about 7.6 ns
+
+Every stage built to the 80 MHz rule was at or over 7.6 ns: timed with the
+10 ns constraints, release 1.1 missed on 1,569 endpoints in every
+arithmetic family (the record of that run lists them by family). The
+arithmetic is therefore built of shallow structures (section "Arithmetic
+structures"), whose depth grows with the logarithm of the width.
 
 Clock slew aim
 ~~~~~~~~~~~~~~
@@ -741,3 +790,100 @@ the ECO rounds give a clock net's driver the next stronger cell only where
 the extracted wires take the net over 200 ps. ``make check-clocks``
 reports the worst slew of each tree at each corner.
 
+
+Arithmetic structures
+---------------------
+
+Each arithmetic stage is written as a structure whose depth grows with the
+logarithm of its width, and gives exactly the result of the plain operator
+it replaces; the registers, their names and the pipeline are those of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Operation
+     - Structure (unit)
+   * - Engine difference
+     - ``|current - reference|``, 8 bits
+     - ``abs_difference``: one Sklansky prefix tree over ``a + ~b`` gives the
+       carries for a carry in of 0 and of 1; the carry out with 1 tells
+       ``a >= b`` and picks ``x + 1`` or ``~x``
+   * - Engine row sum, total
+     - four 8-bit words into 10 bits; four 10-bit words into 12 bits
+     - ``sum_of_four``: two rows of carry-save full adders, then one prefix
+       adder (``prefix_adder``)
+   * - Minimum select, entry pick
+     - lower of two entries by sum, then candidate index
+     - ``entry_pick``: sum and index compared as one 21-bit word by a
+       prefix comparator (``prefix_compare``), a tree of (less, equal) pairs
+   * - Minimum select, costs
+     - SAD less bias, 13 bits
+     - ``prefix_adder`` on ``sad + ~bias + 1``
+   * - Minimum select, final compare
+     - three 22-bit key compares
+     - three ``prefix_compare`` side by side
+   * - Blend band and limit
+     - signed ``previous - current``, its magnitude, the band's gain, the
+       lower of gain and headroom
+     - ``abs_difference`` for both, ``prefix_compare`` for the limit
+   * - Blend gain product
+     - low 16 bits of a signed 9-bit difference times the 8-bit limit
+     - ``gain_product``: eight partial-product rows in the form
+       ``{~(d[8] & l[j]), d[7:0] & l[j]}`` with one constant word for
+       their sign corrections (``2^8`` modulo ``2^16``), four levels of
+       carry-save rows, then one 16-bit prefix adder
+
+``make arithmetic-check`` holds each unit against its operator, over every
+input of the 8-bit units and of the gain product and random words for the
+wider ones; ``make equivalence-previous`` proves the placed netlist equal
+to release 1.1's RTL, register for register.
+
+Speed grades
+------------
+
+One RTL, one layout and one set of views (GDS, LEF, Liberty, netlist and
+parasitics) are signed off twice. A grade is a bin of the same die:
+integration picks it by its clock and that grade's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 80 MHz grade (product)
+     - 100 MHz grade
+   * - ``clk`` period in ``func``
+     - 12.5 ns
+     - 10.0 ns
+   * - Setup and hold uncertainty
+     - 0.375 ns, 0.05 ns
+     - 0.375 ns, 0.05 ns
+   * - ``dil_valid``, ``dil_data`` input and ``dil_ready`` output delay
+     - 8.1 ns
+     - 6.5 ns (35% of the period left inside the block)
+   * - ``ups_*`` both ways
+     - 5.6 ns
+     - 5.6 ns (the upsampler's own budget, given in ns)
+   * - Register crossing and reset release bound
+     - 12.5 ns
+     - 10.0 ns (one core period)
+   * - ``reg_*``, ``scan_*``, shift clocks
+     - 20 ns of a 50 ns clock
+     - unchanged
+   * - SRAM power for IR drop
+     - 5 mW a macro
+     - 6.25 mW a macro
+   * - Functional SDC
+     - ``constraints/func.sdc``
+     - ``constraints/func_100mhz.sdc``
+   * - Sign-off configuration
+     - ``signoff/stabilizer.toml``
+     - ``signoff/stabilizer_100mhz.toml``
+
+Each grade's functional SDC sets ``core_period``, ``dilation_delay`` and
+``crossing_bound`` and sources the shared functional constraints; the
+shift SDC is one for both grades. The layout is closed to the 100 MHz
+bounds, which hold the 80 MHz ones. Block rate (16 cycles) and field
+latency (60 cycles) are cycle counts and the same in both grades: 0.6 us of
+latency at 100 MHz, far inside the upsampler's 160 us.

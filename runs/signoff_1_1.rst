@@ -192,8 +192,10 @@ The next worst path of group path delay from another startpoint runs from ``u_re
 Faster grade
 ------------
 
-The worst setup path at ss takes 10.19 ns from the launching flop's clock
-pin to the capturing flop's data pin: 0.74 ns of clock-to-output, 1.56 ns
+The worst setup path at ss takes 10.93 ns from the launching flop's clock
+pin to the capturing flop's data pin (corrected from 10.19 ns, which the
+parts below and the table, 14.3558 - 3.4307 ns, do not give; review
+finding Q-3): 0.74 ns of clock-to-output, 1.56 ns
 to carry ``select_current`` across the band through an inverter and two
 ``buf_6`` to engine 1, 7.01 ns in the carry chain of the engine's
 difference adder (six ``fa_1`` and one ``fa_2``, about 1 ns each) and
