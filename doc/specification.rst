@@ -639,7 +639,10 @@ met4 rings run east to west.
 The cells fill about 46% of the core less the macros, but the channels
 and gaps hold no logic, so the placer sees about 59% of the area it may
 use, and about 87% once the padding of the window and the engines and the
-buffers of placement are counted.
+buffers of placement are counted. These figures are those of the outline's
+derivation. In release 1.2 the routed cells take 553,552 um2, about 57% of
+the core less the macros, after the rebuilt arithmetic and the repair at
+10 ns (*Whole sign-off of release 1.2*).
 
 Clocking
 --------
@@ -694,7 +697,7 @@ delay from the rise to a change at ``dout0``. The clock stage sets
 port registers. The macro's delay from the rise is not characterized, so
 this margin is not checked.
 
-.. list-table:: Clock tree at ss_100C_1v60, late arrival, routed (release 1.1)
+.. list-table:: Clock tree at ss_100C_1v60, routed (release 1.2; arrival midway between early and late, from the release run's clock check)
    :header-rows: 1
 
    * - Part
@@ -702,20 +705,20 @@ this margin is not checked.
      - Delay
    * - Trunk and H-tree, pin to a tap's output
      - ten inverters
-     - 1.77 to 1.94 ns
+     - 1.72 to 1.80 ns
    * - Tap to a register, through a clock gate
-     - one or two buffers, the gate, one or two buffers
-     - about 1.2 to 1.7 ns
+     - the tree builder's buffers, the gate and the buffers behind it
+     - about 1.5 to 2.2 ns
    * - Insertion
      -
-     - 3.12 to 3.62 ns, mean 3.34 ns
+     - 3.26 to 3.90 ns, mean 3.57 ns
 
 The gates of the window's columns and of the blend each drive 256 or 384
 registers over about 200 x 500 um, and their trees set the depth, so the
 tree builder delays the free registers to match them. The registers
-spread over about 0.5 ns at the slow corner. The port budgets count from
-the mean clock arrival at the registers, so the registers on
-port paths must stay within 3% of the period or 500 ps of that mean, as
+spread over about 0.64 ns at the slow corner (0.50 ns in release 1.1).
+The port budgets count from the mean clock arrival at the registers, so
+the registers on port paths must stay within 3% of the period or 500 ps of that mean, as
 sign-off allows with macros.
 
 At ss_100C_1v60 a path of the 80 MHz grade has 12.5 ns less 0.375 ns of
