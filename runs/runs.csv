@@ -32,3 +32,15 @@ late_buffering,2026-12-25,1416db1 with clock wires on met3 and met4 and late pla
 signoff_1_1,2026-12-25,ce0c34d,make signoff from a clean checkout (whole run; extracted by sign-off),0.415,0.00,0.095,194,0,43332,513347
 slew_repeaters,2026-12-25,cff2fe8 with buffers every 120 um in the clock tree,final (extracted by the flow),0.112,0.00,0.101,298,0,,538562
 release_1_1,2026-12-25,cff2fe8,make signoff --release from a clean checkout,0.415,0.00,0.095,194,0,43332,513347
+release_1_1_at_10ns,2026-12-25,c2baf42 (release 1.1 layout) under the 100 MHz constraints,sign-off timing only (extracted by sign-off),-2.085,-1206,0.095,194,,43332,513347
+closure_attempt1,2026-12-25,3230e88 (rebuilt arithmetic; layout at 10 ns),sign-off timing at 100 MHz (extracted by sign-off),0.220,0.00,0.091,792,,50733,545357
+padding_three_sites,2026-12-25,3230e88 with three sites of padding around the engines and window,first global route,-14.417,-661.88,0.130,,,,
+max_density_075,2026-12-25,3230e88 with the placer's density cap at 0.75,clock tree (placement equal to attempt 1),0.224,0.00,0.355,,,,
+flow_at_12_5ns,2026-12-25,3230e88 with synthesis and layout at the 80 MHz bounds (diagnostic),global route,,,,176,,,541606
+placement_at_12_5ns,2026-12-25,3230e88 with global placement weighed by the 80 MHz bounds,global route,-0.561,-1.44,0.445,1467,,,546264
+closure_attempt2,2026-12-25,3230e88 with up to eight ECO rounds,sign-off timing at 100 MHz (extracted by sign-off),0.220,0.00,0.091,792,,50735,545387
+closure_attempt3,2026-12-25,f24005d (synthesis at the 80 MHz bounds),sign-off timing at 100 MHz (extracted by sign-off),0.188,0.00,0.092,519,,53510,554222
+signoff_1_2_80mhz,2026-12-25,9937d4b,make signoff from a clean checkout (whole run; extracted by sign-off),1.272,0.00,0.092,614,0,53082,553552
+signoff_1_2_100mhz,2026-12-25,9937d4b,make signoff from a clean checkout (whole run; extracted by sign-off),0.274,0.00,0.092,614,0,53082,553552
+release_1_2_80mhz,2026-12-25,7239904,make signoff --release from a clean checkout (80 MHz run),1.272,0.00,0.092,614,0,53082,553552
+release_1_2_100mhz,2026-12-25,7239904,make signoff --release from a clean checkout (100 MHz run),0.274,0.00,0.092,614,0,53082,553552

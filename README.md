@@ -26,8 +26,9 @@ Figures come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout
 of commit 9937d4b, which builds the layout once and signs it off at both
 grades (`runs/signoff_1_2.rst`, `runs/signoff.csv`), from the bench's
 sustained workload in those runs, and from the project's own checks named in
-the table. Release 1.2 is a later commit that builds the same layout
-(section Status).
+the table. Release 1.2 is commit 7239904, which builds the same layout; its
+release run from a clean checkout compared every recorded figure and found
+them equal (`runs/release_1_2.rst`).
 
 | Target | 80 MHz grade (`signoff/stabilizer.toml`) | 100 MHz grade (`signoff/stabilizer_100mhz.toml`) |
 |---|---|---|
@@ -68,9 +69,15 @@ near 3.8 mW by a SPICE run, against 13.5 mW by the view).
 
 ## Status
 
-Release 1.2 is the commit that adds these records (9937d4b's layout and
-views, and the records of its whole sign-off); its release run from a
-clean checkout follows in `runs/release_1_2.rst`.
+Release 1.2 is commit 7239904. From a clean checkout of it, `make signoff
+SIGNOFF_ARGS=--release` gave SIGNOFF PASS at both grades (80 MHz: 32
+passed, faults 8 of 8, record 18 of 18, rebuilt views 4 of 4; 100 MHz: 30
+passed, record 18 of 18) with the own checks 6 of 6, and `make handoff`
+rebuilt views equal to those in `views/` (`runs/release_1_2.rst`). At a
+release the sign-off counts the locked bench alone for coverage and
+mutants: 29 of 30 mutants are caught there (96.7%, bar 85%); the one left,
+a bit of the minimum select's equal tree, is caught by the tie-break bench
+in the whole runs.
 
 Closed in release 1.2:
 
