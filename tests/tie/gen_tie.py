@@ -41,31 +41,37 @@ def crossing_bit(high, low):
     return bit if bit > 0 and high & mask < low & mask else None
 
 
-# Pair a left vector with the lowest SAD
+# Pair a neighbour's vector with the lowest SAD
 
-def pairs_at(bx, by, bit):
+NEIGHBOURS = {"left": (-1, 0), "upper": (0, -1)}
+
+
+def pairs_at(bx, by, bit, side):
+    # Pairs (high, low) valid at block (bx, by), where high is also valid at
+    # the neighbour on the given side, which copies it
+    dx, dy = NEIGHBOURS[side]
     found = []
     for low in range(model.CANDIDATES):
         if model.is_excluded(bx, by, low):
             continue
         for high in range(low + 1, model.CANDIDATES):
-            if model.is_excluded(bx, by, high) or model.is_excluded(bx - 1, by, high):
+            if model.is_excluded(bx, by, high) or model.is_excluded(bx + dx, by + dy, high):
                 continue
             if crossing_bit(index_of(high), index_of(low)) == bit:
                 found.append((high, low))
     return found
 
 
-def tie_block(rng, reference, bx, by, left, upper, rivals):
-    # Make the left vector's SAD exceed the lowest one by exactly BIAS, so
-    # that both entries have one cost and the lower n must win.
+def tie_block(rng, reference, bx, by, tied, left, upper, rivals):
+    # Make the tied neighbour vector's SAD exceed the lowest one by exactly
+    # BIAS, so that both entries have one cost and the lower n must win.
     for rival in rivals:
-        target = model.reference_block(reference, bx, by, left)
+        target = model.reference_block(reference, bx, by, tied)
         base = model.reference_block(reference, bx, by, rival)
         distance = sum(abs(a - b) for a, b in zip(target, base))
         if distance < BIAS or (distance - BIAS) % 2:
             continue
-        values = gen_cases.balanced_block(rng, reference, bx, by, left, rival, BIAS)
+        values = gen_cases.balanced_block(rng, reference, bx, by, tied, rival, BIAS)
         sads = model.candidate_sads(values, reference, bx, by)
         neighbours = model.counted_neighbours(sads, left, upper)
         winner, lowest = model.resolve_hardware(sads, neighbours, BIAS)
@@ -86,13 +92,13 @@ def tie_field(rng, reference):
         if (bx + by) % 2 == 1 and (bx, by) in planned and left == planned[(bx, by)][0]:
             rivals = [low for high, low in planned[(bx, by)][1] if high == left]
             rng.shuffle(rivals)
-            values = tie_block(rng, reference, bx, by, left, upper, rivals)
+            values = tie_block(rng, reference, bx, by, left, left, upper, rivals)
             if values is not None:
                 return values
         if (bx + by) % 2 == 0 and bx + 1 < model.BLOCKS_X:
             bit = 1 + counter[0] % (INDEX_BITS - 1)
             counter[0] += 1
-            pairs = pairs_at(bx + 1, by, bit)
+            pairs = pairs_at(bx + 1, by, bit, "left")
             if pairs:
                 high, _ = rng.choice(pairs)
                 planned[(bx + 1, by)] = (high, pairs)
@@ -105,35 +111,68 @@ def tie_field(rng, reference):
     return gen_cases.build_field(reference, BIAS, headroom, plan)
 
 
+def upper_tie_field(rng, reference):
+    # Copy a vector in every block of the even rows, and build each block
+    # below it so that its lowest SAD ties with that vector's biased cost,
+    # reached now through the upper entry. Each copied vector is drawn for
+    # one bit at which its key first differs from the tie's other entry.
+    planned = {}
+    counter = [0]
+
+    def plan(bx, by, left, upper, before):
+        if by % 2 == 1 and (bx, by) in planned and upper == planned[(bx, by)][0]:
+            rivals = [low for high, low in planned[(bx, by)][1] if high == upper]
+            rng.shuffle(rivals)
+            values = tie_block(rng, reference, bx, by, upper, left, upper, rivals)
+            if values is not None:
+                return values
+        if by % 2 == 0 and by + 1 < model.BLOCKS_Y:
+            bit = 1 + counter[0] % (INDEX_BITS - 1)
+            counter[0] += 1
+            pairs = pairs_at(bx, by + 1, bit, "upper")
+            if pairs:
+                high, _ = rng.choice(pairs)
+                planned[(bx, by + 1)] = (high, pairs)
+                return gen_cases.clear_copy(rng, reference, bx, by, high, BIAS, 4, 0.0)
+        n = gen_cases.valid_vector(bx, by, rng.randint(-model.RANGE_X, model.RANGE_X),
+                                   rng.randint(-model.RANGE_Y, model.RANGE_Y))
+        return gen_cases.clear_copy(rng, reference, bx, by, n, BIAS, 4, 0.0)
+
+    headroom = [255] * (model.WIDTH * model.HEIGHT)
+    return gen_cases.build_field(reference, BIAS, headroom, plan)
+
+
 # Check the ties
 
-def tie_count(field, reference, result):
-    # Count the blocks where the left entry ties the lowest SAD on cost, the
-    # upper entry does not win, and the left vector would blend differently.
+def tie_count(field, reference, result, side):
+    # Count the blocks where the entry of the given side ties the lowest SAD
+    # on cost, the other neighbour's entry does not win, and the tied
+    # vector would blend differently.
     counts = [0] * INDEX_BITS
     for k in range(model.BLOCKS):
         bx, by = model.block_position(k)
         left, upper = model.neighbour_vectors(result.vectors, k)
-        if left is None:
+        tied, other = (left, upper) if side == "left" else (upper, left)
+        if tied is None:
             continue
         block = model.current_block(field.samples, bx, by)
         sads = model.candidate_sads(block, reference, bx, by)
         lowest = result.unbiased[k]
-        if sads[left] is None or result.vectors[k] != lowest:
+        if sads[tied] is None or result.vectors[k] != lowest:
             continue
         best_key = key(sads[lowest], lowest)
-        left_key = key(sads[left] - BIAS, left)
-        bit = crossing_bit(left_key, best_key)
+        tied_key = key(sads[tied] - BIAS, tied)
+        bit = crossing_bit(tied_key, best_key)
         if bit is None or bit >= INDEX_BITS:
             continue
-        if upper is not None and sads[upper] is not None:
-            upper_key = key(sads[upper] - BIAS, upper)
-            if upper_key < best_key and upper_key < left_key:
+        if other is not None and sads[other] is not None:
+            other_key = key(sads[other] - BIAS, other)
+            if other_key < best_key and other_key < tied_key:
                 continue
         headroom = model.current_block(field.headroom, bx, by)
         kept = model.blend_block(block, headroom, model.reference_block(reference, bx, by, lowest),
                                  SETTINGS.gains)
-        taken = model.blend_block(block, headroom, model.reference_block(reference, bx, by, left),
+        taken = model.blend_block(block, headroom, model.reference_block(reference, bx, by, tied),
                                   SETTINGS.gains)
         if kept != taken:
             counts[bit] += 1
@@ -175,16 +214,20 @@ def main():
     reference = results[0].output
     second = tie_field(rng, reference)
     results.append(model.run_field(second, SETTINGS, reference))
-    stream = [(first, PASS_SETTINGS), (second, SETTINGS)]
+    third = upper_tie_field(rng, results[1].output)
+    results.append(model.run_field(third, SETTINGS, results[1].output))
+    stream = [(first, PASS_SETTINGS), (second, SETTINGS), (third, SETTINGS)]
 
-    # Require ties at every index bit
-    counts = tie_count(second, reference, results[1])
-    print("  field 1: bias %d, %d tie blocks, by first differing key bit: %s"
-          % (BIAS, sum(counts), ", ".join("%d in %d" % (counts[bit], bit)
-                                          for bit in range(1, INDEX_BITS))))
-    if min(counts[1:]) < LEAST_PER_BIT:
-        print("FAIL a key bit has fewer than %d tie blocks" % LEAST_PER_BIT)
-        return 1
+    # Require ties at every index bit, through the left entry in field 1 and
+    # through the upper entry in field 2
+    for number, field, side in ((1, second, "left"), (2, third, "upper")):
+        counts = tie_count(field, results[number - 1].output, results[number], side)
+        print("  field %d: bias %d, %d tie blocks with the %s entry, by first differing key bit: %s"
+              % (number, BIAS, sum(counts), side, ", ".join("%d in %d" % (counts[bit], bit)
+                                                             for bit in range(1, INDEX_BITS))))
+        if min(counts[1:]) < LEAST_PER_BIT:
+            print("FAIL a key bit has fewer than %d tie blocks with the %s entry" % (LEAST_PER_BIT, side))
+            return 1
 
     write_case(stream, results, arguments.output)
     problems = model.check_case(arguments.output)

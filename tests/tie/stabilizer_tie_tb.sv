@@ -7,7 +7,7 @@ module stabilizer_tie_tb;
 
   // Case format
   localparam int BEATS_PER_FIELD = 2040;
-  localparam int FIELDS = 2;
+  localparam int FIELDS = 3;
   localparam int BEATS = BEATS_PER_FIELD * FIELDS;
   localparam int SETTING_WORDS = 18;
   localparam string CASE_FOLDER = "tests/tie";
@@ -224,6 +224,14 @@ module stabilizer_tie_tb;
         finish_run();
       end
     end
+    for (int f = 2; f < FIELDS; f++) begin
+      for (int i = 0; i < SETTING_WORDS; i++) begin
+        if (settings[f * SETTING_WORDS + i] !== settings[SETTING_WORDS + i]) begin
+          fail($sformatf("settings word %0d of field %0d differs from field 1's, and is never written", i, f));
+          finish_run();
+        end
+      end
+    end
     $display("progress: case %s loaded, %0d beats, bias %0d in field 1, clk %0.3f ns",
              CASE_FOLDER, BEATS, settings[SETTING_WORDS + 1][15:0], clk_period);
 
@@ -234,13 +242,14 @@ module stabilizer_tie_tb;
     rst_n = 1'b1;
     repeat (8) @(posedge reg_clk);
 
-    // Write field 1's settings, which the pass-through field 0 ignores
+    // Write the settings of fields 1 and 2, which the pass-through field 0
+    // ignores; the generator gives both fields the same settings
     reg_write(ADDR_BIAS, settings[SETTING_WORDS + 1][15:0]);
     for (int g = 0; g < 16; g++)
       reg_write(ADDR_GAIN + 6'(g), settings[SETTING_WORDS + 2 + g][15:0]);
     $display("progress: settings written");
 
-    // Run both fields back to back
+    // Run the fields back to back
     running = 1'b1;
     wait (snk_pos >= BEATS);
     repeat (200) @(posedge clk);
