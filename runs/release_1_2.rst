@@ -166,3 +166,9 @@ release that was missed after three recorded attempts and the pin plan,
 *Closure at 10 ns*), the cell area against release 1.1's 505,000 um2 aim,
 and the clock tree's 200 ps slew aim at ss on 112 nets. None is a sign-off
 check, and none stops the release.
+
+After the release commit, commit 860a39b added a field of upper-neighbour
+ties to the tie-break bench (tests only; no built file changes). With it,
+sign-off's function groups (``--only lock,design,bench,coverage,mutants``
+on 860a39b) gave lines 100%, branches 99.3% and mutants 30 of 30 and 20 of
+20; the locked bench alone still gives 29 of 30 at a release.
