@@ -80,59 +80,37 @@ def tie_block(rng, reference, bx, by, tied, left, upper, rivals):
     return None
 
 
-def tie_field(rng, reference):
-    # Alternate along each row a block that copies a vector and a block
-    # whose lowest SAD ties with that vector's biased cost, moving the tie
-    # rows by one block from row to row. Each copied vector is drawn for
+def tie_field(rng, reference, side):
+    # Copy a chosen vector in one block and build its neighbour on the other
+    # side (the next block of the row for the left entry, the block below
+    # for the upper entry) so that its lowest SAD ties with that vector's
+    # biased cost. For the left entry the two kinds alternate along each
+    # row, moved by one block from row to row; for the upper entry the even
+    # block rows copy and the odd ones tie. Each copied vector is drawn for
     # one bit at which its key first differs from the tie's other entry.
+    dx, dy = NEIGHBOURS[side]
     planned = {}
     counter = [0]
 
-    def plan(bx, by, left, upper, before):
-        if (bx + by) % 2 == 1 and (bx, by) in planned and left == planned[(bx, by)][0]:
-            rivals = [low for high, low in planned[(bx, by)][1] if high == left]
-            rng.shuffle(rivals)
-            values = tie_block(rng, reference, bx, by, left, left, upper, rivals)
-            if values is not None:
-                return values
-        if (bx + by) % 2 == 0 and bx + 1 < model.BLOCKS_X:
-            bit = 1 + counter[0] % (INDEX_BITS - 1)
-            counter[0] += 1
-            pairs = pairs_at(bx + 1, by, bit, "left")
-            if pairs:
-                high, _ = rng.choice(pairs)
-                planned[(bx + 1, by)] = (high, pairs)
-                return gen_cases.clear_copy(rng, reference, bx, by, high, BIAS, 4, 0.0)
-        n = gen_cases.valid_vector(bx, by, rng.randint(-model.RANGE_X, model.RANGE_X),
-                                   rng.randint(-model.RANGE_Y, model.RANGE_Y))
-        return gen_cases.clear_copy(rng, reference, bx, by, n, BIAS, 4, 0.0)
-
-    headroom = [255] * (model.WIDTH * model.HEIGHT)
-    return gen_cases.build_field(reference, BIAS, headroom, plan)
-
-
-def upper_tie_field(rng, reference):
-    # Copy a vector in every block of the even rows, and build each block
-    # below it so that its lowest SAD ties with that vector's biased cost,
-    # reached now through the upper entry. Each copied vector is drawn for
-    # one bit at which its key first differs from the tie's other entry.
-    planned = {}
-    counter = [0]
+    def ties_here(bx, by):
+        return (bx + by) % 2 == 1 if side == "left" else by % 2 == 1
 
     def plan(bx, by, left, upper, before):
-        if by % 2 == 1 and (bx, by) in planned and upper == planned[(bx, by)][0]:
-            rivals = [low for high, low in planned[(bx, by)][1] if high == upper]
+        tied = left if side == "left" else upper
+        if ties_here(bx, by) and (bx, by) in planned and tied == planned[(bx, by)][0]:
+            rivals = [low for high, low in planned[(bx, by)][1] if high == tied]
             rng.shuffle(rivals)
-            values = tie_block(rng, reference, bx, by, upper, left, upper, rivals)
+            values = tie_block(rng, reference, bx, by, tied, left, upper, rivals)
             if values is not None:
                 return values
-        if by % 2 == 0 and by + 1 < model.BLOCKS_Y:
+        tx, ty = bx - dx, by - dy
+        if not ties_here(bx, by) and tx < model.BLOCKS_X and ty < model.BLOCKS_Y:
             bit = 1 + counter[0] % (INDEX_BITS - 1)
             counter[0] += 1
-            pairs = pairs_at(bx, by + 1, bit, "upper")
+            pairs = pairs_at(tx, ty, bit, side)
             if pairs:
                 high, _ = rng.choice(pairs)
-                planned[(bx, by + 1)] = (high, pairs)
+                planned[(tx, ty)] = (high, pairs)
                 return gen_cases.clear_copy(rng, reference, bx, by, high, BIAS, 4, 0.0)
         n = gen_cases.valid_vector(bx, by, rng.randint(-model.RANGE_X, model.RANGE_X),
                                    rng.randint(-model.RANGE_Y, model.RANGE_Y))
@@ -212,9 +190,9 @@ def main():
                         gen_cases.headroom_field(rng, 0.6))
     results = [model.run_field(first, PASS_SETTINGS, None)]
     reference = results[0].output
-    second = tie_field(rng, reference)
+    second = tie_field(rng, reference, "left")
     results.append(model.run_field(second, SETTINGS, reference))
-    third = upper_tie_field(rng, results[1].output)
+    third = tie_field(rng, results[1].output, "upper")
     results.append(model.run_field(third, SETTINGS, results[1].output))
     stream = [(first, PASS_SETTINGS), (second, SETTINGS), (third, SETTINGS)]
 
