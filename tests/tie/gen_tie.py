@@ -19,6 +19,7 @@ PASS_SETTINGS = model.Settings(True, 0, [0] * model.GAIN_ENTRIES)
 SETTINGS = model.Settings(False, BIAS, gen_cases.gain_curve(240, 200))
 INDEX_BITS = 9
 LEAST_PER_BIT = 4
+HEADROOM = [255] * (model.WIDTH * model.HEIGHT)
 
 
 # Order entries as the final comparison does
@@ -112,12 +113,85 @@ def tie_field(rng, reference, side):
                 high, _ = rng.choice(pairs)
                 planned[(tx, ty)] = (high, pairs)
                 return gen_cases.clear_copy(rng, reference, bx, by, high, BIAS, 4, 0.0)
-        n = gen_cases.valid_vector(bx, by, rng.randint(-model.RANGE_X, model.RANGE_X),
-                                   rng.randint(-model.RANGE_Y, model.RANGE_Y))
-        return gen_cases.clear_copy(rng, reference, bx, by, n, BIAS, 4, 0.0)
+        return random_copy(rng, reference, bx, by)
 
-    headroom = [255] * (model.WIDTH * model.HEIGHT)
-    return gen_cases.build_field(reference, BIAS, headroom, plan)
+    return gen_cases.build_field(reference, BIAS, HEADROOM, plan)
+
+
+def pair_tie_field(rng, reference):
+    # On a checkerboard, copy a chosen vector in every block where bx + by
+    # is even, and build each other block so that its left and upper
+    # entries tie with each other on cost, both below the lowest SAD. The
+    # upper vector is already decided when the left one is drawn: the left
+    # vector is chosen so that the two keys first differ at one index bit,
+    # spreading the ties over the bits and over which entry holds the
+    # higher key.
+    decided = {}
+    planned = {}
+    tally = {(bit, left_high): 0 for bit in range(1, INDEX_BITS) for left_high in (True, False)}
+
+    def plan(bx, by, left, upper, before):
+        k = model.BLOCKS_X * by + bx
+        if k > 0:
+            decided[model.block_position(k - 1)] = before
+        if (bx + by) % 2 == 1:
+            if planned.get((bx, by)) == (left, upper):
+                values = pair_block(rng, reference, bx, by, left, upper)
+                if values is not None:
+                    return values
+            return random_copy(rng, reference, bx, by)
+        if bx + 1 < model.BLOCKS_X and by > 0:
+            # Take the key bit and the higher entry planned least so far for
+            # which a vector is valid, and draw the vector among those
+            upper_next = decided[(bx + 1, by - 1)]
+            for bit, left_high in sorted(tally, key=lambda combination: (tally[combination], combination)):
+                choices = []
+                for n in range(model.CANDIDATES):
+                    if model.is_excluded(bx, by, n) or model.is_excluded(bx + 1, by, n):
+                        continue
+                    high, low = (n, upper_next) if left_high else (upper_next, n)
+                    if crossing_bit(index_of(high), index_of(low)) == bit and \
+                            pair_distance(reference, bx + 1, by, n, upper_next) % 2 == 0:
+                        choices.append(n)
+                if choices:
+                    tally[(bit, left_high)] += 1
+                    n = rng.choice(choices)
+                    planned[(bx + 1, by)] = (n, upper_next)
+                    return gen_cases.clear_copy(rng, reference, bx, by, n, BIAS, 4, 0.0)
+        return random_copy(rng, reference, bx, by)
+
+    return gen_cases.build_field(reference, BIAS, HEADROOM, plan)
+
+
+def pair_distance(reference, bx, by, first, second):
+    # SAD between two vectors' reference blocks; only an even one has a
+    # block midway, since each sample's two distances sum to its own
+    # difference
+    if model.is_excluded(bx, by, first) or model.is_excluded(bx, by, second):
+        return 1
+    return sum(abs(a - b) for a, b in zip(model.reference_block(reference, bx, by, first),
+                                          model.reference_block(reference, bx, by, second)))
+
+
+def pair_block(rng, reference, bx, by, left, upper):
+    # Place the block midway between the two vectors' reference blocks, so
+    # that both SADs are equal, and keep it if both biased costs lie below
+    # the lowest SAD and the lower key wins.
+    distance = pair_distance(reference, bx, by, left, upper)
+    if distance == 0 or distance % 2:
+        return None
+    values = gen_cases.balanced_block(rng, reference, bx, by, left, upper, 0)
+    sads = model.candidate_sads(values, reference, bx, by)
+    winner, lowest = model.resolve_hardware(sads, [left, upper], BIAS)
+    if sads[left] != sads[upper] or sads[left] - BIAS >= sads[lowest] or winner != min(left, upper):
+        return None
+    return values
+
+
+def random_copy(rng, reference, bx, by):
+    n = gen_cases.valid_vector(bx, by, rng.randint(-model.RANGE_X, model.RANGE_X),
+                               rng.randint(-model.RANGE_Y, model.RANGE_Y))
+    return gen_cases.clear_copy(rng, reference, bx, by, n, BIAS, 4, 0.0)
 
 
 # Check the ties
@@ -154,6 +228,40 @@ def tie_count(field, reference, result, side):
                                   SETTINGS.gains)
         if kept != taken:
             counts[bit] += 1
+    return counts
+
+
+def pair_count(field, reference, result):
+    # Count the blocks where the left and upper entries tie on cost below
+    # the lowest SAD, by the first differing key bit and by which entry
+    # holds the higher key, where the two vectors would blend differently.
+    counts = {"left": [0] * INDEX_BITS, "upper": [0] * INDEX_BITS}
+    for k in range(model.BLOCKS):
+        bx, by = model.block_position(k)
+        left, upper = model.neighbour_vectors(result.vectors, k)
+        if left is None or upper is None or left == upper:
+            continue
+        block = model.current_block(field.samples, bx, by)
+        sads = model.candidate_sads(block, reference, bx, by)
+        if sads[left] is None or sads[upper] is None or sads[left] != sads[upper]:
+            continue
+        lowest = result.unbiased[k]
+        best_key = key(sads[lowest], lowest)
+        left_key = key(sads[left] - BIAS, left)
+        upper_key = key(sads[upper] - BIAS, upper)
+        if not (left_key < best_key and upper_key < best_key) or result.vectors[k] != min(left, upper):
+            continue
+        high = "left" if left_key > upper_key else "upper"
+        bit = crossing_bit(max(left_key, upper_key), min(left_key, upper_key))
+        if bit is None or bit >= INDEX_BITS:
+            continue
+        headroom = model.current_block(field.headroom, bx, by)
+        kept = model.blend_block(block, headroom, model.reference_block(reference, bx, by, min(left, upper)),
+                                 SETTINGS.gains)
+        taken = model.blend_block(block, headroom, model.reference_block(reference, bx, by, max(left, upper)),
+                                  SETTINGS.gains)
+        if kept != taken:
+            counts[high][bit] += 1
     return counts
 
 
@@ -194,7 +302,9 @@ def main():
     results.append(model.run_field(second, SETTINGS, reference))
     third = tie_field(rng, results[1].output, "upper")
     results.append(model.run_field(third, SETTINGS, results[1].output))
-    stream = [(first, PASS_SETTINGS), (second, SETTINGS), (third, SETTINGS)]
+    fourth = pair_tie_field(rng, results[2].output)
+    results.append(model.run_field(fourth, SETTINGS, results[2].output))
+    stream = [(first, PASS_SETTINGS), (second, SETTINGS), (third, SETTINGS), (fourth, SETTINGS)]
 
     # Require ties at every index bit, through the left entry in field 1 and
     # through the upper entry in field 2
@@ -206,6 +316,17 @@ def main():
         if min(counts[1:]) < LEAST_PER_BIT:
             print("FAIL a key bit has fewer than %d tie blocks with the %s entry" % (LEAST_PER_BIT, side))
             return 1
+
+    pairs = pair_count(fourth, results[2].output, results[3])
+    for high in ("left", "upper"):
+        counts = pairs[high]
+        print("  field 3: %d ties of the left and upper entries below the lowest SAD, the %s one higher,"
+              " by first differing key bit: %s"
+              % (sum(counts), high, ", ".join("%d in %d" % (counts[bit], bit) for bit in range(1, INDEX_BITS))))
+    totals = [pairs["left"][bit] + pairs["upper"][bit] for bit in range(1, INDEX_BITS)]
+    if min(totals) < LEAST_PER_BIT:
+        print("FAIL a key bit has fewer than %d ties of the left and upper entries" % LEAST_PER_BIT)
+        return 1
 
     write_case(stream, results, arguments.output)
     problems = model.check_case(arguments.output)

@@ -7,7 +7,7 @@ module stabilizer_tie_tb;
 
   // Case format
   localparam int BEATS_PER_FIELD = 2040;
-  localparam int FIELDS = 3;
+  localparam int FIELDS = 4;
   localparam int BEATS = BEATS_PER_FIELD * FIELDS;
   localparam int SETTING_WORDS = 18;
   localparam string CASE_FOLDER = "tests/tie";
@@ -242,8 +242,8 @@ module stabilizer_tie_tb;
     rst_n = 1'b1;
     repeat (8) @(posedge reg_clk);
 
-    // Write the settings of fields 1 and 2, which the pass-through field 0
-    // ignores; the generator gives both fields the same settings
+    // Write the settings of fields 1 to 3, which the pass-through field 0
+    // ignores; the generator gives these fields the same settings
     reg_write(ADDR_BIAS, settings[SETTING_WORDS + 1][15:0]);
     for (int g = 0; g < 16; g++)
       reg_write(ADDR_GAIN + 6'(g), settings[SETTING_WORDS + 2 + g][15:0]);
