@@ -167,8 +167,11 @@ release that was missed after three recorded attempts and the pin plan,
 and the clock tree's 200 ps slew aim at ss on 112 nets. None is a sign-off
 check, and none stops the release.
 
-After the release commit, commit 860a39b added a field of upper-neighbour
-ties to the tie-break bench (tests only; no built file changes). With it,
-sign-off's function groups (``--only lock,design,bench,coverage,mutants``
-on 860a39b) gave lines 100%, branches 99.3% and mutants 30 of 30 and 20 of
-20; the locked bench alone still gives 29 of 30 at a release.
+After the release commit, commits 860a39b and 0c1fe4c added to the
+tie-break bench a field of ties between the upper entry and the lowest SAD
+and a field of ties between the left and upper entries (tests only; no
+built file changes). Each field fails a copy of the minimum select that
+the twelve runs of the locked bench pass. With them, sign-off's function
+groups (``--only lock,design,bench,coverage,mutants`` on 0c1fe4c) gave
+lines 100%, branches 99.3% and mutants 30 of 30 and 20 of 20; the locked
+bench alone still gives 29 of 30 at a release.

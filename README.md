@@ -116,14 +116,14 @@ Open, each in `signoff/pending` with its figures and cause:
   the next clock is not characterized (review K5).
 - Weaknesses found here: release 1.1's record said its pins were unchanged,
   while 123 of 165 had moved from release 1.0 (now corrected, and held from
-  1.1 on). The locked bench never makes a neighbour's biased cost tie with
-  the lowest SAD: a copy of the minimum select that drops index bits of the
-  upper compare passed all twelve of its runs. The tie-break bench now
-  drives these ties through the left entry and, since commit 860a39b (a
-  test added after the release commit, which changes no built file),
-  through the upper entry too, and fails that copy. A tie between the left
-  and the upper entries themselves, both below the lowest SAD, is still
-  driven by no bench on purpose.
+  1.1 on). The locked bench never makes two entries of the final
+  comparison tie on cost: copies of the minimum select that drop index
+  bits of the upper-against-best or the upper-against-left compare passed
+  all twelve of its runs. The tie-break bench drives these ties through the
+  left entry and, since commits 860a39b and 0c1fe4c (tests added after the
+  release commit, which change no built file), through the upper entry and
+  between the left and upper entries, and fails both copies. At a release
+  the sign-off counts the locked bench alone.
 
 Release 1.1 builds from commit cff2fe8 (`runs/release_1_1.rst`) and release
 1.0 from commit ebd487f (`runs/release_1_0.rst`).
