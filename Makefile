@@ -120,14 +120,15 @@ $(STAMPS)/route.sum: $(STAMPS)/groute.sum flow/route.tcl
 $(BUILD)/route/route.odb: $(STAMPS)/route.sum $(BUILD)/groute/groute.odb
 	$(call logged,$(call layout,flow/route.tcl),route)
 
-# Changes on the routed design, timed on its extracted wires: limits and hold margin
+# Changes on the routed design, timed on its extracted wires: limits and hold margin. Each round
+# runs in a session of its own, so that a round that ends worse can be undone.
 eco: $(BUILD)/eco/eco.odb
 
-$(STAMPS)/eco.sum: $(STAMPS)/route.sum flow/eco.tcl flow/$(BLOCK)/eco.tcl
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum flow/eco_rounds.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl
 	$(content_stamp)
 
 $(BUILD)/eco/eco.odb: $(STAMPS)/eco.sum $(BUILD)/route/route.odb
-	$(call logged,$(call layout,flow/eco.tcl),eco)
+	$(call logged,tclsh flow/eco_rounds.tcl $(call layout,flow/eco.tcl),eco)
 
 # Final database, DEF, netlist, parasitics, supply sources, timing by mode, GDS and picture
 FINAL := $(BUILD)/final

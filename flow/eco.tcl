@@ -1,4 +1,4 @@
-# ECO stage on the routed design
+# ECO round on the routed design
 
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 set flow_block $::env(FLOW_BLOCK)
@@ -9,27 +9,61 @@ source [file join $flow_root flow lib clock.tcl]
 source [file join $flow_root flow $flow_block setup.tcl]
 set_thread_count $::env(THREADS)
 set start [clock seconds]
+set round $::env(ECO_ROUND)
+set left_out $::env(ECO_LEAVE_OUT)
+set eco_dir [file join $build_dir eco]
 
-load_stage route
+# Open the database as the round starts, with the constraints counted from the built tree
+read_corner_libraries
+read_db [file join $eco_dir round$round.odb]
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+apply_stage_settings
 apply_placement_padding 0
 apply_route_adjustments
+puts "eco: round $round loaded"
 
 # Extract the routed wires, maximum RC for the slow corner and minimum for the fast one
-proc read_extracted {round} {
-    global extraction_rules build_dir
-    foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-        extract_parasitics -ext_model_file [dict get $extraction_rules $spef_corner]
-        set spef_file [file join $build_dir eco round${round}_$spef_corner.spef]
-        write_spef $spef_file
-        read_spef -corner $corner $spef_file
-    }
+foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    extract_parasitics -ext_model_file [dict get $extraction_rules $spef_corner]
+    set spef_file [file join $eco_dir round${round}_$spef_corner.spef]
+    write_spef $spef_file
+    read_spef -corner $corner $spef_file
 }
 
-# Count the pins over a slew, load or fanout limit
-proc limit_violations {} {
-    tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    regexp -all {VIOLATED} $text
+# Read the constraints again, so that the port budgets follow the tree's mean arrival after the
+# last round's clock changes
+if {$round > 1} {
+    read_sdc $flow_sdc
+    set_propagated_clock [all_clocks]
 }
+
+# Measure the round's start
+tee -variable limit_text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set limits [regexp -all {VIOLATED} $limit_text]
+set slow_clocks [llength [slow_clock_nets $eco_clock_slew]]
+set setup [worst_slack -max -corner slow]
+set setup_tns [total_negative_slack -max -corner slow]
+set hold [worst_slack -min]
+report_stage eco_round$round [expr {[clock seconds] - $start}]
+puts [format "eco: round %d, %d limit violations, %d slow clock nets, setup %.3f ns, TNS %.2f ns, hold %.3f ns" \
+    $round $limits $slow_clocks $setup $setup_tns $hold]
+
+# Finish the stage once the targets hold or the rounds are spent
+set targets_met [expr {$limits == 0 && $slow_clocks == 0 && $setup >= $eco_setup_margin && $hold >= $hold_margin}]
+set finishing [expr {$targets_met || $round > $eco_rounds}]
+
+# Write the figures for the rounds' driver
+set channel [open [file join $eco_dir round$round.figures] w]
+puts $channel "limits $limits"
+puts $channel "slow_clock_nets $slow_clocks"
+puts $channel [format "setup %.3f" $setup]
+puts $channel [format "setup_tns %.3f" $setup_tns]
+puts $channel [format "hold %.3f" $hold]
+puts $channel "targets_met $targets_met"
+puts $channel "finishing $finishing"
+close $channel
 
 # Take the fill out before changes, and put it back after, the tie cells without their padding
 proc remove_fill {} {
@@ -49,32 +83,56 @@ proc fill_again {} {
     set_placement_padding -masters $tie_cell -left 1 -right 1
 }
 
-# Repeat the block's changes on fresh extractions until the limits and margins hold
-file mkdir [file join $build_dir eco]
-set ::clock_copies 100000
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    read_extracted $round
-
-    # Read the constraints again, so that the port budgets follow the tree's mean arrival after the
-    # last round's clock changes
-    if {$round > 1} {
-        read_sdc $flow_sdc
-        set_propagated_clock [all_clocks]
+# Master and place of every cell
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [$inst getMaster] [$inst getLocation]]
     }
-    # Keep each round's database as it starts, for the clock's measurement by stage
-    write_db [file join $build_dir eco round${round}.odb]
-    set limits [limit_violations]
-    set slow_clocks [llength [slow_clock_nets $eco_clock_slew]]
-    set setup [worst_slack -max -corner slow]
-    set hold [worst_slack -min]
-    report_stage eco_round$round [expr {[clock seconds] - $start}]
-    puts [format "eco: round %d, %d limit violations, %d slow clock nets, setup %.3f ns, hold %.3f ns" \
-        $round $limits $slow_clocks $setup $hold]
-    if {$limits == 0 && $slow_clocks == 0 && $setup >= $eco_setup_margin && $hold >= $hold_margin} {
-        break
+    return $states
+}
+
+# Make one kind of change unless the driver left it out, and count the cells that it adds,
+# removes, resizes or moves
+proc change {kind body} {
+    global left_out applied
+    if {$kind in $left_out} {
+        puts "eco: $kind left out"
+        return
+    }
+    set before [cell_states]
+    uplevel 1 $body
+    set after [cell_states]
+    set count 0
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            incr count
+        }
+    }
+    foreach name [dict keys $before] {
+        if {![dict exists $after $name]} {
+            incr count
+        }
+    }
+    if {$count} {
+        dict incr applied $kind $count
+    }
+    puts "eco: $kind changed $count cells"
+}
+
+# Make the block's changes, legalize them, route what they touched and keep the result as the next
+# round's start
+if {!$finishing} {
+    set applied [dict create]
+
+    # Number the clock copies on from the highest in the database, so that no name is taken twice
+    set ::clock_copies 100000
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_copy([0-9]+)$} [$inst getName] -> number] && $number > $::clock_copies} {
+            set ::clock_copies $number
+        }
     }
 
-    # Take out the fill, make the block's changes, legalize them and route what they touched
     remove_fill
     global_route -start_incremental
     source [file join $flow_root flow $flow_block eco.tcl]
@@ -83,13 +141,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_connect
     global_route -end_incremental
     detailed_route -output_drc [report_path eco drc.rpt] -verbose 1
-
     fill_again
+
+    write_db [file join $eco_dir round[expr {$round + 1}].odb]
+    set channel [open [file join $eco_dir round$round.changes] w]
+    dict for {kind count} $applied {
+        puts $channel "$kind $count"
+    }
+    close $channel
+    puts "eco: round $round made [expr {[dict size $applied] ? [join [lmap {kind count} $applied {string cat "$kind $count"}] {, }] : "no change"}]"
+    exit
 }
 
 # Route again, once, the signal nets whose extracted wires still break the slew limit: a detour
 # there is not mended by sizing
-read_extracted [expr {$eco_rounds + 1}]
 tee -variable slew_text -quiet {report_check_types -max_slew -violators}
 set detours {}
 foreach {- pin_name} [regexp -all -inline -line {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $slew_text] {

@@ -3,27 +3,35 @@
 # Split the tap nets, on every tap alike, where any of them is near the trees' limit: first with a
 # level of buffers, then, if a tap is still slow, with a copy of every tap. The taps
 # keep a wider margin, since the copies that the repair below makes on their nets add to their load.
+# Earlier rounds are read from the cells that they left behind.
 set slow_taps [llength [lsearch -all -inline [lmap entry [slow_clock_nets $eco_tap_slew] {[lindex $entry 0] getName}] clknet_clock_tap_*]]
-if {![info exists ::tap_copies]} {
-    set ::tap_copies 0
-}
-if {$slow_taps && ![info exists ::taps_split]} {
-    split_tap_nets clock_tap_* $eco_tap_buffer $eco_tap_splits
-    set ::taps_split 1
-} elseif {$slow_taps && $::tap_copies < 1} {
-    copy_every_tap clock_tap_*
-    incr ::tap_copies
+if {$slow_taps && ![llength [get_cells -quiet clock_split_*]]} {
+    change tap_split {
+        split_tap_nets clock_tap_* $eco_tap_buffer $eco_tap_splits
+    }
+} elseif {$slow_taps && ![llength [get_cells -quiet clock_tap_*_copy*]]} {
+    change tap_copy {
+        copy_every_tap clock_tap_*
+    }
 }
 
 # Bring the clock nets under the trees' limit, with a margin for the new wires, since the slew repair
 # below leaves clock nets as they are
-repair_slow_clock_nets $eco_clock_slew $clock_driver_steps
+change clock_repair {
+    repair_slow_clock_nets $eco_clock_slew $clock_driver_steps
+}
 
 # Mend the slew and load limits that the extracted wires break, with a margin for the new wires
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+change design_repair {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 
-# Restore the hold margin at both corners where the extracted wires break it, then mend any
-# setup path that this breaks
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-repair_timing -setup -setup_margin $eco_setup_margin -few_cells
+# Restore the hold margin at both corners where the extracted wires break it
+change hold_repair {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
 
+# Mend any setup path that the hold repair breaks
+change setup_repair {
+    repair_timing -setup -setup_margin $eco_setup_margin -few_cells
+}
