@@ -208,6 +208,7 @@ clean:
 
 include scripts/checks.mk
 include scripts/signoff.mk
+include sram/sram.mk
 
 .PHONY: ci signoff-function
 

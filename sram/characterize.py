@@ -1,0 +1,663 @@
+#!/usr/bin/env python3
+# SRAM macro characterization
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import subprocess
+import sys
+import threading
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spice import MACRO, ROWS, CORNERS, Cycle, Deck, cell_of, corner_by_name, wire_loads, write_netlist  # noqa: E402
+
+CORNER_NAMES = [c.name for c in CORNERS.values()]
+
+# Table indexes: clk0 slews and dout0 loads around the layout's, and the input slews at the pins
+CLOCK_SLEWS = [0.05, 0.15, 0.40]
+LOADS = [0.002, 0.010, 0.030]
+CONSTRAINT_RELATED_SLEW = 0.15
+CONSTRAINT_SLEWS = [0.10, 1.00]
+MID_SLEW = 0.15
+MID_LOAD = 0.010
+
+# Words of the read sequence: a field read steps the address by 15, which flips addr0[0] and
+# reads the partner column; a strip read steps it by 30 and keeps the column
+FIRST = 0x54
+PARTNER = FIRST ^ 1
+SAME_COLUMN = PARTNER + 30
+PATTERN = 0x5A5AA5A5
+INVERSE = PATTERN ^ 0xFFFFFFFF
+
+# Input flops: the slave latch's inner node of the flop behind each pin
+FLOP_NODES = dict(
+    [("addr0[0]", "xmem.xcol_address0.xdff_r0_c0.on")]
+    + [("addr0[%d]" % b, "xmem.xrow_address0.xdff_r%d_c0.on" % (b - 1)) for b in range(1, 8)]
+    + [("din0[%d]" % b, "xmem.xdata_dff0.xdff_r0_c%d.on" % b) for b in range(32)]
+    + [("wmask0[%d]" % b, "xmem.xwmask_dff0.xdff_r0_c%d.on" % b) for b in range(4)]
+    + [("csb0", "xmem.xcontrol0.xctrl_dffs.xdff_r0_c0.xdff_buf_dff.on"),
+       ("web0", "xmem.xcontrol0.xctrl_dffs.xdff_r1_c0.xdff_buf_dff.on")])
+PIN_GROUPS = ["addr0", "din0", "wmask0", "csb0", "web0"]
+
+# Setup and hold: an input passes when its flop takes the new value within 10% of its clock-to-q
+# with the input settled long before, and keeps it
+PUSHOUT = 1.10
+SEARCH_RANGE = (-0.8, 1.4)
+SEARCH_DECKS = 4
+TESTS_PER_DIRECTION = 5
+CONSTRAINT_PERIOD = 4.0
+
+
+def narrowed(bounds, passes, fails, what):
+    """The bracket after one deck: the least point that passes with no failure above it, and the
+    greatest failure below that. The old upper bound counts as a pass and the old lower as a failure,
+    so bits that differ slightly can only widen the answer upward."""
+    low, high = bounds
+    passes = passes + [high]
+    fails = fails + [low]
+    beyond = [p for p in passes if not any(f >= p for f in fails)]
+    if not beyond:
+        raise RuntimeError("%s: a failure at or above every passing point up to %g" % (what, high))
+    upper = min(beyond)
+    return [max(f for f in fails if f < upper), upper]
+
+
+def log(message):
+    print("characterize: " + message, flush=True)
+
+
+def run(folder, deck_path, timeout):
+    """Run one deck and return its printed figures, the measures that failed and its run time."""
+    start = time.time()
+    try:
+        result = subprocess.run(["ngspice", "-b", os.path.basename(deck_path)], cwd=folder,
+                                capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise RuntimeError("%s: over %d s" % (folder, timeout))
+    seconds = time.time() - start
+    text = result.stdout + result.stderr
+    with open(os.path.join(folder, "run.log"), "w") as out:
+        out.write(text)
+    failed = set(m.lower() for m in re.findall(r"^Error: measure\s+(\w+)", text, re.M))
+    errors = [line for line in text.split("\n")
+              if re.search(r"\berror\b|aborted|Timestep too small", line, re.I) and not line.startswith("Error: measure")]
+    if result.returncode != 0 or errors:
+        raise RuntimeError("%s: ngspice failed (exit %d): %s" % (folder, result.returncode, " | ".join(errors[:3])))
+    figures = {}
+    for name, value in re.findall(r"^(\w+)\s*=\s*([-+0-9.eE]+)", text, re.M):
+        figures[name.lower()] = float(value)
+    return figures, failed, seconds
+
+
+def memory_with(words):
+    memory = {}
+    for address, word in words.items():
+        for bit in range(32):
+            memory[cell_of(address, bit)] = (word >> bit) & 1
+    return memory
+
+
+def node_of(pin):
+    return "v(%s)" % FLOP_NODES[pin]
+
+
+def pins_of(group):
+    return sorted((p for p in FLOP_NODES if p.split("[")[0] == group),
+                  key=lambda p: int(p.split("[")[1][:-1]) if "[" in p else 0)
+
+
+def written_first(cycles, words):
+    """The start cycle, a write of each word that the deck reads, then the deck's own cycles."""
+    writes = [Cycle(csb=0, web=0, address=address, data=word) for address, word in words]
+    return [cycles[0]] + writes + cycles[1:], len(writes)
+
+
+def short_writes(deck, count):
+    """The start cycle only loads the flops and the writes only set the words, so both are short."""
+    deck.periods[0], deck.highs[0] = 3.0, 1.0
+    for k in range(1, count + 1):
+        deck.periods[k], deck.highs[k] = 8.0, 4.0
+
+
+# Read sequence: t_fd at three falls, t_min after two rises, read energy, pin capacitance, leakage
+def read_deck(corner, clock_slew, load, full=False):
+    words = [(FIRST, PATTERN), (PARTNER, INVERSE), (SAME_COLUMN, PATTERN)]
+    cycles, count = written_first([Cycle(csb=1, address=FIRST), Cycle(csb=0, address=FIRST),
+                                   Cycle(csb=0, address=PARTNER), Cycle(csb=0, address=SAME_COLUMN)], words)
+    deck = Deck(corner, cycles, {}, clock_slew=clock_slew, load=load, full=full)
+    short_writes(deck, count)
+    first, partner, same = count + 1, count + 2, count + 3
+    half = corner.vdd / 2
+    lines = []
+    previous = {partner: PATTERN, same: INVERSE}
+    current = {first: PATTERN, partner: INVERSE, same: PATTERN}
+    for k in (first, partner, same):
+        fall, rise = deck.fall(k), deck.rise(k)
+        for bit in range(32):
+            pin = "v(dout0_%d)" % bit
+            if (current[k] >> bit) & 1:
+                lines.append("meas tran fd%d_%d trig v(clk0) val=%g fall=1 td=%gn targ %s val=%g rise=1 td=%gn"
+                             % (k, bit, half, fall - 0.5, pin, half, fall - 0.5))
+                lines.append("meas tran slew%d_%d trig %s val=%g rise=1 td=%gn targ %s val=%g rise=1 td=%gn"
+                             % (k, bit, pin, 0.1 * corner.vdd, fall - 0.5, pin, 0.9 * corner.vdd, fall - 0.5))
+            if k in previous and (previous[k] >> bit) & 1:
+                lines.append("meas tran minf%d_%d trig v(clk0) val=%g rise=1 td=%gn targ %s val=%g fall=1 td=%gn"
+                             % (k, bit, half, rise - 0.5, pin, half, rise - 0.5))
+                lines.append("meas tran slewf%d_%d trig %s val=%g fall=1 td=%gn targ %s val=%g fall=1 td=%gn"
+                             % (k, bit, pin, 0.9 * corner.vdd, rise - 0.5, pin, 0.1 * corner.vdd, rise - 0.5))
+            if k == partner and not (previous[k] >> bit) & 1:
+                lines.append("meas tran minr%d_%d trig v(clk0) val=%g rise=1 td=%gn targ %s val=%g rise=1 td=%gn"
+                             % (k, bit, half, rise - 0.5, pin, half, rise - 0.5))
+            # Read data just before the next rise
+            lines.append("meas tran data%d_%d find %s at=%gn" % (k, bit, pin, deck.rise(k + 1) - 0.02))
+    # Energy of the second read by phase, and leakage while the first cycle idles
+    lines.append("let supply = -i(Vdd)")
+    lines.append("meas tran charge_high integ supply from=%gn to=%gn" % (deck.rise(partner), deck.fall(partner)))
+    lines.append("meas tran charge_low integ supply from=%gn to=%gn" % (deck.fall(partner), deck.rise(same)))
+    lines.append("meas tran leak_current avg supply from=0.8n to=1.0n")
+    # Charge into an address, a data and the clock pin over one edge each
+    for pin, k in (("addr0_0", 2), ("din0_0", 1)):
+        edge = deck.rise(k) - (deck.periods.get(k - 1, deck.period) - deck.highs.get(k - 1, deck.high)) / 2
+        lines.append("let q_%s = abs(i(V%s))" % (pin, pin))
+        lines.append("meas tran pinq_%s integ q_%s from=%gn to=%gn" % (pin, pin, edge - 0.8, edge + 0.8))
+    lines.append("let q_clk0 = abs(i(Vclk0))")
+    lines.append("meas tran pinq_clk0 integ q_clk0 from=%gn to=%gn" % (deck.rise(partner) - 0.5, deck.rise(partner) + 0.5))
+    deck.measures = lines
+    deck.expected = current
+    deck.reads = (first, partner, same)
+    return deck
+
+
+def read_figures(corner, deck, figures, failed):
+    def pick(prefix):
+        return [v * 1e9 for k, v in figures.items() if re.match(prefix + r"\d", k)]
+    wrong = [(k, bit) for k in deck.reads for bit in range(32)
+             if abs(figures.get("data%d_%d" % (k, bit), -1) - corner.vdd * ((deck.expected[k] >> bit) & 1)) > 0.1 * corner.vdd]
+    if wrong:
+        raise RuntimeError("read deck: wrong data at %s" % wrong[:4])
+    first, partner, same = deck.reads
+    t_fd = pick("fd")
+    if len(t_fd) != 48 or not pick("minf") or not pick("slew"):
+        raise RuntimeError("read deck: figures missing (%d t_fd; failed: %s)" % (len(t_fd), sorted(failed)[:5]))
+    vdd = corner.vdd
+    # Each edge charges the pin from the source, so half the charge over a full swing is C V
+    return {
+        "t_fd": max(t_fd), "t_fd_min": min(t_fd),
+        "t_min_partner_fall": min(pick("minf%d_" % partner)),
+        "t_min_partner_rise": min(pick("minr%d_" % partner)) if pick("minr%d_" % partner) else None,
+        "t_min_same_fall": min(pick("minf%d_" % same)),
+        "rise_slew": max(pick("slew")), "fall_slew": max(pick("slewf")),
+        "read_energy_high_pj": figures["charge_high"] * vdd * 1e12,
+        "read_energy_low_pj": figures["charge_low"] * vdd * 1e12,
+        "leakage_mw": figures["leak_current"] * vdd * 1e3,
+        "pin_cap_pf": {pin: figures["pinq_" + pin] / 2 / vdd * 1e12 for pin in ("addr0_0", "din0_0", "clk0")},
+    }
+
+
+# Write and deselected cycles: energy, and the capacitance of the other inputs
+def energy_deck(corner):
+    masked = (PATTERN & 0xFF00FF00) | (INVERSE & 0x00FF00FF)
+    cycles, count = written_first([
+        Cycle(csb=1, address=FIRST, data=PATTERN), Cycle(csb=0, web=0, address=FIRST, data=INVERSE),
+        Cycle(csb=0, web=0, address=PARTNER, data=PATTERN, mask=0xA), Cycle(csb=1, address=PARTNER, mask=0x5),
+        Cycle(csb=1, web=0, address=FIRST, mask=0x5), Cycle(csb=0, web=1, address=FIRST),
+        Cycle(csb=0, web=1, address=PARTNER)], [(PARTNER, INVERSE)])
+    deck = Deck(corner, cycles, {}, clock_slew=MID_SLEW, load=MID_LOAD)
+    short_writes(deck, count)
+    write, masked_write, deselected = count + 1, count + 2, count + 3
+    lines = ["let supply = -i(Vdd)"]
+    for name, k in (("write", write), ("deselected", deselected)):
+        lines.append("meas tran %s_high integ supply from=%gn to=%gn" % (name, deck.rise(k), deck.fall(k)))
+        lines.append("meas tran %s_low integ supply from=%gn to=%gn" % (name, deck.fall(k), deck.rise(k + 1)))
+    for pin, k in (("csb0", deselected), ("web0", deselected + 1), ("wmask0_0", masked_write)):
+        edge = deck.rise(k) - (deck.period - deck.high) / 2
+        lines.append("let q_%s = abs(i(V%s))" % (pin, pin))
+        lines.append("meas tran pinq_%s integ q_%s from=%gn to=%gn" % (pin, pin, edge - 0.8, edge + 0.8))
+    # Read both words back to see the writes land
+    reads = {deselected + 2: INVERSE, deselected + 3: masked}
+    for k in reads:
+        for bit in range(32):
+            lines.append("meas tran data%d_%d find v(dout0_%d) at=%gn" % (k, bit, bit, deck.rise(k + 1) - 0.02))
+    deck.measures = lines
+    deck.expected = reads
+    return deck
+
+
+def energy_figures(corner, deck, figures):
+    wrong = [(k, bit) for k in deck.expected for bit in range(32)
+             if abs(figures.get("data%d_%d" % (k, bit), -1) - corner.vdd * ((deck.expected[k] >> bit) & 1)) > 0.1 * corner.vdd]
+    if wrong:
+        raise RuntimeError("energy deck: write not read back at %s" % wrong[:4])
+    vdd = corner.vdd
+    return {
+        "write": {"rise": figures["write_high"] * vdd * 1e12, "fall": figures["write_low"] * vdd * 1e12},
+        "deselected": {"rise": figures["deselected_high"] * vdd * 1e12, "fall": figures["deselected_low"] * vdd * 1e12},
+        "pin_cap_pf": {pin: figures["pinq_" + pin] / 2 / vdd * 1e12 for pin in ("csb0", "web0", "wmask0_0")},
+    }
+
+
+# Minimum clock phases: each test repeats a read pair (and for the low phase a write and its read-back)
+# at one width; a width passes when the data is right and, for the high phase, t_fd is within 10% of a
+# read after a wide phase
+PULSE_TESTS = 5
+PULSE_DECKS = 2
+PULSE_RANGE = {"high": (0.2, 3.0), "low": (0.5, 5.0)}
+WIDE_PHASE = 4.0
+
+
+class PulseSearch:
+    def __init__(self, phase, corner):
+        self.phase, self.corner = phase, corner
+        self.bounds = list(PULSE_RANGE[phase])
+        self.points = []
+
+    def deck(self):
+        low, high = self.bounds
+        widths = [low + (high - low) * (i + 1) / (PULSE_TESTS + 1) for i in range(PULSE_TESTS)]
+        written = 0x0F0F3C3C
+        cycles, count = written_first([Cycle(csb=1, address=FIRST), Cycle(csb=0, address=FIRST),
+                                       Cycle(csb=0, address=PARTNER)],
+                                      [(FIRST, PATTERN), (PARTNER, INVERSE), (SAME_COLUMN, written ^ 0xFFFFFFFF)])
+        deck = Deck(self.corner, cycles, {}, clock_slew=MID_SLEW, load=MID_LOAD)
+        short_writes(deck, count)
+        deck.wide_reads = (count + 1, count + 2)
+        for k in deck.wide_reads:
+            deck.periods[k], deck.highs[k] = 2 * WIDE_PHASE, WIDE_PHASE
+        tests = []
+        for width in widths:
+            start = len(cycles)
+            if self.phase == "high":
+                group = [Cycle(csb=0, address=FIRST), Cycle(csb=0, address=PARTNER)]
+                for j in range(2):
+                    deck.highs[start + j], deck.periods[start + j] = width, width + WIDE_PHASE
+            else:
+                word = written if len(tests) % 2 == 0 else written ^ 0xFFFFFFFF
+                reread = FIRST if len(tests) % 2 == 0 else PARTNER
+                group = [Cycle(csb=0, address=reread), Cycle(csb=0, web=0, address=SAME_COLUMN, data=word),
+                         Cycle(csb=0, address=SAME_COLUMN)]
+                for j in range(2):
+                    deck.highs[start + j], deck.periods[start + j] = WIDE_PHASE, WIDE_PHASE + width
+                deck.highs[start + 2], deck.periods[start + 2] = WIDE_PHASE, 2 * WIDE_PHASE
+            cycles += group
+            tests.append((width, start, group))
+        cycles.append(Cycle(csb=1, address=SAME_COLUMN))
+        deck.cycles = cycles
+        half = self.corner.vdd / 2
+        lines = []
+        reads = [(k, cycles[k].address) for k in range(count + 1, len(cycles)) if cycles[k].csb == 0 and cycles[k].web == 1]
+        words = {FIRST: PATTERN, PARTNER: INVERSE}
+        for k, address in reads:
+            for bit in range(32):
+                lines.append("meas tran data%d_%d find v(dout0_%d) at=%gn" % (k, bit, bit, deck.rise(k + 1) - 0.02))
+            for bit in (0, 1, 2, 3):
+                lines.append("meas tran fd%d_%d trig v(clk0) val=%g fall=1 td=%gn targ v(dout0_%d) val=%g cross=1 td=%gn"
+                             % (k, bit, half, deck.fall(k) - 0.2, bit, half, deck.fall(k) - 0.2))
+        deck.measures = lines
+        deck.tests = tests
+        expected = {}
+        for k, address in reads:
+            if address in words:
+                expected[k] = words[address]
+            else:
+                expected[k] = cycles[k - 1].data
+        deck.expected = expected
+        self.last = deck
+        return deck
+
+    def judge(self, figures):
+        deck = self.last
+        vdd = self.corner.vdd
+
+        def right(k):
+            return all(abs(figures.get("data%d_%d" % (k, bit), -1) - vdd * ((deck.expected[k] >> bit) & 1)) < 0.1 * vdd
+                       for bit in range(32))
+
+        def access(k):
+            values = [figures.get("fd%d_%d" % (k, bit)) for bit in (0, 1, 2, 3)]
+            return max(values) if None not in values else None
+
+        if not all(right(k) for k in deck.wide_reads):
+            raise RuntimeError("pulse deck: the wide-phase reads are wrong")
+        reference = max(access(k) for k in deck.wide_reads)
+        passes, fails = [], []
+        for width, start, group in deck.tests:
+            reads = [start + j for j, c in enumerate(group) if c.web == 1]
+            good = all(right(k) for k in reads)
+            if self.phase == "high":
+                good = good and all(access(k) is not None and access(k) <= PUSHOUT * reference for k in reads)
+            (passes if good else fails).append(width)
+            self.points.append((width, good))
+        self.bounds = narrowed(self.bounds, passes, fails, "pulse %s" % self.phase)
+
+
+# Port 1 with its flops left selected on one row: a port-0 write and read-back of that row against a
+# control row, each word written from its inverse
+STUCK_ROW = 0x54 >> 1
+CONTROL_ROW = 0x2A >> 1
+
+
+def port1_deck(corner):
+    stuck, control = STUCK_ROW << 1, CONTROL_ROW << 1
+    cycles, count = written_first([
+        Cycle(csb=1, address=stuck), Cycle(csb=0, web=0, address=stuck, data=PATTERN),
+        Cycle(csb=0, address=stuck), Cycle(csb=0, web=0, address=control, data=PATTERN),
+        Cycle(csb=0, address=control)], [(stuck, INVERSE), (control, INVERSE)])
+    deck = Deck(corner, cycles, {}, clock_slew=MID_SLEW, load=MID_LOAD)
+    short_writes(deck, count)
+    deck.port1_row = STUCK_ROW
+    half = corner.vdd / 2
+    lines = []
+    for k, row, address in ((count + 2, "stuck", stuck), (count + 4, "control", control)):
+        for bit in range(32):
+            lines.append("meas tran data_%s_%d find v(dout0_%d) at=%gn" % (row, bit, bit, deck.rise(k + 1) - 0.02))
+            if (PATTERN >> bit) & 1:
+                lines.append("meas tran fd_%s_%d trig v(clk0) val=%g fall=1 td=%gn targ v(dout0_%d) val=%g rise=1 td=%gn"
+                             % (row, bit, half, deck.fall(k) - 0.5, bit, half, deck.fall(k) - 0.5))
+        # Time for the written cell to flip, from the fall that starts the write
+        cell = "xmem.xbank0.xbitcell_array.xbitcell_array.xbit_r%d_c%d.q" % (address >> 1, 0)
+        lines.append("meas tran flip_%s trig v(clk0) val=%g fall=1 td=%gn targ v(%s) val=%g cross=1 td=%gn"
+                     % (row, half, deck.fall(k - 1) - 0.5, cell, half, deck.fall(k - 1) - 0.5))
+    wordline = "xmem.xbank0.wl_1_%d" % STUCK_ROW
+    lines.append("meas tran port1_wordline min v(%s) from=%gn to=%gn" % (wordline, deck.rise(1), deck.rise(len(cycles))))
+    deck.measures = lines
+    return deck
+
+
+def port1_figures(corner, figures):
+    # The stuck row's port-1 word line stays on from the first clk1 pulse to the end
+    result = {"port1_wordline_min_v": figures.get("port1_wordline")}
+    for row in ("stuck", "control"):
+        wrong = [bit for bit in range(32)
+                 if abs(figures.get("data_%s_%d" % (row, bit), -1) - corner.vdd * ((PATTERN >> bit) & 1)) > 0.1 * corner.vdd]
+        t_fd = [v * 1e9 for k, v in figures.items() if k.startswith("fd_%s_" % row)]
+        result[row] = {"wrong_bits": wrong, "t_fd": max(t_fd) if t_fd else None,
+                       "flip_ns": figures["flip_" + row] * 1e9 if "flip_" + row in figures else None}
+    return result
+
+
+# Setup and hold sweeps: every test cycle sets each input to a new value at its own offset from the
+# rise, and a restore cycle with wide margins follows, so that a miss cannot carry over
+class Sweep:
+    def __init__(self, kind, corner, slew, input_stage=True, tests=TESTS_PER_DIRECTION):
+        self.kind, self.corner, self.slew = kind, corner, slew
+        self.input_stage = input_stage
+        self.tests = tests
+        self.judged = PIN_GROUPS
+        self.bounds = {(group, direction): list(SEARCH_RANGE) for group in PIN_GROUPS for direction in (0, 1)}
+        self.points = []
+
+    def offsets(self, group, direction, count):
+        low, high = self.bounds[(group, direction)]
+        return [low + (high - low) * (i + 1) / (count + 1) for i in range(count)]
+
+    def deck(self):
+        """Cycles: start, two reference edges, then tests of each direction with restores."""
+        first = {"csb0": 1, "web0": 0}
+        start = Cycle(csb=1, web=0, address=0x55, data=0x55555555, mask=0x5)
+        flipped = Cycle(csb=0, web=1, address=0xAA, data=0xAAAAAAAA, mask=0xA)
+        cycles = [start, flipped, start]
+        tests = []
+        for direction_set in (0, 1):
+            base = start if direction_set == 0 else flipped
+            other = flipped if direction_set == 0 else start
+            if direction_set == 1:
+                cycles.append(flipped)
+            for _ in range(self.tests):
+                tests.append((len(cycles), base, other))
+                cycles += [other, base]
+        deck = Deck(self.corner, cycles, {}, period=CONSTRAINT_PERIOD, high=CONSTRAINT_PERIOD / 2,
+                    clock_slew=CONSTRAINT_RELATED_SLEW, input_slew=self.slew, load=MID_LOAD)
+        deck.periods[0], deck.highs[0] = 2.0, 1.0
+        deck.input_stage = self.input_stage
+        deck.full = getattr(self, "full", False)
+        deck.tests = tests
+        # Offsets: each bit of a bus and each test cycle gets its own point
+        plan = {}
+        for pin in FLOP_NODES:
+            group = pin.split("[")[0]
+            plan[pin] = {}
+        for group in PIN_GROUPS:
+            pins = pins_of(group)
+            for direction in (0, 1):
+                slots = [(k, pin) for k, base, other in tests for pin in pins
+                         if other.level(pin) == direction and base.level(pin) != direction]
+                for (k, pin), offset in zip(slots, self.offsets(group, direction, len(slots))):
+                    plan[pin][k] = offset
+        for pin, by_cycle in plan.items():
+            edges = deck.edges.setdefault(pin, {})
+            for k, offset in by_cycle.items():
+                # A hold test sets the value about half a period ahead and takes it back after the rise
+                if self.kind == "setup":
+                    edges[k] = -offset
+                else:
+                    edges[k] = -CONSTRAINT_PERIOD / 2 - 0.1
+                    edges[k + 1] = offset - CONSTRAINT_PERIOD
+        deck.plan = plan
+        # Clock-to-q of every flop at the reference edges and in each test
+        half = self.corner.vdd / 2
+        lines = []
+        for pin, node in FLOP_NODES.items():
+            name = re.sub(r"\W", "_", pin)
+            for k in [1, 2] + sorted(plan[pin]):
+                lines.append("meas tran q%d_%s trig v(clk0) val=%g rise=1 td=%gn targ v(%s) val=%g cross=1 td=%gn"
+                             % (k, name, half, deck.rise(k) - 0.3, node, half, deck.rise(k) - 0.3))
+                lines.append("meas tran end%d_%s find v(%s) at=%gn" % (k, name, node, deck.rise(k) + CONSTRAINT_PERIOD - 0.1))
+        deck.measures = lines
+        self.last = deck
+        return deck
+
+    def judge(self, figures):
+        deck = self.last
+        vdd = self.corner.vdd
+        for group in self.judged:
+            for direction in (0, 1):
+                passes, fails = [], []
+                for pin in pins_of(group):
+                    name = re.sub(r"\W", "_", pin)
+                    reference = [figures.get("q%d_%s" % (k, name)) for k in (1, 2)
+                                 if deck.cycles[k].level(pin) == direction]
+                    if not reference or reference[0] is None:
+                        raise RuntimeError("%s sweep: no reference clock-to-q for %s" % (self.kind, pin))
+                    for k, offset in deck.plan[pin].items():
+                        if deck.cycles[k].level(pin) != direction:
+                            continue
+                        delay = figures.get("q%d_%s" % (k, name))
+                        end = figures.get("end%d_%s" % (k, name))
+                        # The slave's inner node holds the inverse of the flop's value
+                        held = end is not None and abs(end - vdd * (1 - direction)) < 0.1 * vdd
+                        good = delay is not None and delay <= PUSHOUT * reference[0] and held
+                        (passes if good else fails).append(offset)
+                        self.points.append((pin, direction, offset, good))
+                self.bounds[(group, direction)] = narrowed(self.bounds[(group, direction)], passes, fails,
+                                                           "%s sweep: %s %s" % (self.kind, group, direction))
+
+    def results(self):
+        """The least offset that passes for every bit, per pin group and data direction, in ns."""
+        return {group: {"rise": self.bounds[(group, 1)][1], "fall": self.bounds[(group, 0)][1]} for group in PIN_GROUPS}
+
+
+# Measurements file for the Liberty views
+def collect(results, measured_path):
+    """Assemble each corner's tables from the runs' results."""
+    corners = {}
+    for corner_name in CORNER_NAMES:
+        corner = corner_by_name(corner_name)
+        process = corner.process
+
+        def read(slew, load):
+            return results["read_%s_s%g_c%g" % (process, slew, load)]
+
+        def grid(key, pick=None):
+            return [[round(pick(read(s, c)) if pick else read(s, c)[key], 4) for c in LOADS] for s in CLOCK_SLEWS]
+
+        def t_min_fall(r):
+            return min(r["t_min_partner_fall"], r["t_min_same_fall"])
+
+        def t_min_rise(r):
+            return r["t_min_partner_rise"] if r["t_min_partner_rise"] is not None else t_min_fall(r)
+
+        constraints = {}
+        for kind in ("setup", "hold"):
+            constraints[kind] = {}
+            for group in PIN_GROUPS:
+                constraints[kind][group] = {
+                    edge: [[round(results["%s_%s_t%g" % (kind, process, slew)]["results"][group][edge], 4)
+                            for slew in CONSTRAINT_SLEWS]] for edge in ("rise", "fall")}
+        middle = read(MID_SLEW, MID_LOAD)
+        energy = results["energy_" + process]
+        caps = dict(middle["pin_cap_pf"], **energy["pin_cap_pf"])
+        capacitance = {"clk0": caps["clk0"], "addr0": caps["addr0_0"], "din0": caps["din0_0"],
+                       "wmask0": caps["wmask0_0"], "csb0": caps["csb0"], "web0": caps["web0"]}
+        # Port 1's inputs drive the same flops and clock buffer as port 0's
+        capacitance.update({"clk1": capacitance["clk0"], "addr1": capacitance["addr0"], "csb1": capacitance["csb0"]})
+        corners[corner_name] = {
+            "process": process, "vdd": corner.vdd, "temp": corner.temp,
+            "clk_slew_ns": CLOCK_SLEWS, "load_pf": LOADS,
+            "read_fall_to_dout": {"cell_rise": grid("t_fd"), "cell_fall": grid("t_fd"),
+                                  "rise_transition": grid("rise_slew"), "fall_transition": grid("fall_slew")},
+            "rise_to_dout_change": {"cell_rise": grid(None, t_min_rise), "cell_fall": grid(None, t_min_fall),
+                                    "rise_transition": grid("rise_slew"), "fall_transition": grid("fall_slew")},
+            "constraint_related_slew_ns": [CONSTRAINT_RELATED_SLEW],
+            "constraint_slew_ns": CONSTRAINT_SLEWS,
+            "setup": constraints["setup"], "hold": constraints["hold"],
+            "min_pulse_width": {phase: round(results["pulse_%s_%s" % (phase, process)]["bounds"][1], 4)
+                                for phase in ("high", "low")},
+            "capacitance_pf": {pin: round(value, 5) for pin, value in capacitance.items()},
+            "energy_pj": {"read": {"rise": round(middle["read_energy_high_pj"], 3), "fall": round(middle["read_energy_low_pj"], 3)},
+                          "write": {k: round(v, 3) for k, v in energy["write"].items()},
+                          "deselected": {k: round(v, 3) for k, v in energy["deselected"].items()}},
+            "leakage_mw": round(results["full_" + process]["leakage_mw"], 5),
+        }
+    measured = {"macro": MACRO, "generator": "sram/characterize.py", "corners": corners}
+    with open(measured_path, "w") as out:
+        out.write(json.dumps(measured, indent=1, sort_keys=True) + "\n")
+    log("wrote %s" % measured_path)
+
+
+def write_judged_netlists(folder):
+    """The whole netlist that the decks simulate, with its bit-cell cards, for each corner's judging."""
+    for corner in CORNER_NAMES:
+        target = os.path.join(folder, corner)
+        os.makedirs(target, exist_ok=True)
+        write_netlist(os.path.join(target, "macro.spice"), set(range(ROWS)), {}, wire_loads())
+        with open(os.path.join(target, MACRO + ".sp"), "w") as out:
+            for part in ("latch_models.spice", "macro.spice"):
+                out.write(open(os.path.join(target, part)).read())
+                os.remove(os.path.join(target, part))
+        log("wrote %s" % os.path.join(target, MACRO + ".sp"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="SRAM macro characterization")
+    parser.add_argument("--out", default="build/sram/char")
+    parser.add_argument("--corners", default="ss,tt,ff")
+    parser.add_argument("--jobs", type=int, default=12)
+    parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--steps", default="read,energy,sweep")
+    parser.add_argument("--netlists", help="write the judged netlists into this folder and stop")
+    parser.add_argument("--measured", help="assemble the measurements file from the results and stop")
+    args = parser.parse_args()
+    if args.netlists:
+        write_judged_netlists(args.netlists)
+        return
+    corners = [corner_by_name(c) for c in args.corners.split(",")]
+    steps = args.steps.split(",")
+    os.makedirs(args.out, exist_ok=True)
+    results_path = os.path.join(args.out, "results.json")
+    results = json.load(open(results_path)) if os.path.exists(results_path) else {}
+    if args.measured:
+        collect(results, args.measured)
+        return
+    lock = threading.Lock()
+
+    def keep(name, value):
+        with lock:
+            results[name] = value
+            with open(results_path, "w") as out:
+                json.dump(results, out, indent=1, sort_keys=True)
+
+    def one(name, deck, judge):
+        folder = os.path.join(args.out, name)
+        figures, failed, seconds = run(folder, deck.write(folder), args.timeout)
+        value = judge(figures, failed)
+        value["seconds"] = round(seconds)
+        keep(name, value)
+        log("%s done in %d s" % (name, seconds))
+        return value
+
+    def chain(name, sweep, decks=SEARCH_DECKS):
+        for step in range(decks):
+            folder = os.path.join(args.out, "%s_%d" % (name, step))
+            deck = sweep.deck()
+            figures, failed, seconds = run(folder, deck.write(folder), args.timeout)
+            sweep.judge(figures)
+            log("%s step %d in %d s: %s" % (name, step, seconds, sweep.bounds))
+        if isinstance(sweep, PulseSearch):
+            keep(name, {"bounds": sweep.bounds, "points": sweep.points})
+        else:
+            keep(name, {"bounds": {"%s_%d" % key: value for key, value in sweep.bounds.items()},
+                        "results": sweep.results(), "points": sweep.points})
+
+    # Submit the longest runs first: the whole netlist, then the read grid, single decks and the chains
+    futures = []
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        for corner in corners:
+            if "full" in steps:
+                name = "full_%s" % corner.process
+                deck = read_deck(corner, MID_SLEW, MID_LOAD, full=True)
+                futures.append(pool.submit(one, name, deck, lambda f, x, c=corner, d=deck: read_figures(c, d, f, x)))
+            if "agree" in steps:
+                # One setup and one hold of din0 on the whole macro, around the input stage's figures
+                for kind in ("setup", "hold"):
+                    found = results["%s_%s_t%g" % (kind, corner.process, CONSTRAINT_SLEWS[0])]["bounds"]
+                    for full in (False, True):
+                        name = "agree_%s_%s_%s" % (kind, corner.process, "full" if full else "reduced")
+                        sweep = Sweep(kind, corner, CONSTRAINT_SLEWS[0], input_stage=False, tests=1)
+                        sweep.full = full
+                        sweep.judged = ["din0"]
+                        for direction in (0, 1):
+                            low, high = found["din0_%d" % direction]
+                            sweep.bounds[("din0", direction)] = [low - 0.008, high + 0.008]
+                        futures.append(pool.submit(chain, name, sweep, 1))
+        for corner in corners:
+            if "read" in steps:
+                for clock_slew in CLOCK_SLEWS:
+                    for load in LOADS:
+                        name = "read_%s_s%g_c%g" % (corner.process, clock_slew, load)
+                        deck = read_deck(corner, clock_slew, load)
+                        futures.append(pool.submit(one, name, deck, lambda f, x, c=corner, d=deck: read_figures(c, d, f, x)))
+        for corner in corners:
+            if "port1" in steps and corner.process in ("ss", "ff"):
+                name = "port1_%s" % corner.process
+                deck = port1_deck(corner)
+                futures.append(pool.submit(one, name, deck, lambda f, x, c=corner: port1_figures(c, f)))
+            if "energy" in steps:
+                name = "energy_%s" % corner.process
+                deck = energy_deck(corner)
+                futures.append(pool.submit(one, name, deck, lambda f, x, c=corner, d=deck: energy_figures(c, d, f)))
+        for corner in corners:
+            if "pulse" in steps:
+                for phase in ("high", "low"):
+                    name = "pulse_%s_%s" % (phase, corner.process)
+                    futures.append(pool.submit(chain, name, PulseSearch(phase, corner), PULSE_DECKS))
+            if "sweep" in steps:
+                for kind in ("setup", "hold"):
+                    for slew in CONSTRAINT_SLEWS:
+                        name = "%s_%s_t%g" % (kind, corner.process, slew)
+                        futures.append(pool.submit(chain, name, Sweep(kind, corner, slew)))
+        failures = 0
+        for future in concurrent.futures.as_completed(futures):
+            try:
+                future.result()
+            except Exception as error:
+                failures += 1
+                log("FAILED: %s" % error)
+    if failures:
+        raise SystemExit("characterize: %d runs failed" % failures)
+
+
+if __name__ == "__main__":
+    main()
