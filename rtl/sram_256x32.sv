@@ -71,7 +71,21 @@ module sram_256x32 (
     .gated_clk   (macro_clk)
   );
 
-  // Place the macro with port 1 tied off
+  // Deselect port 1
+  // With clk1 held low, port 1's select and row flops keep their power-up
+  // state, which can leave a port-1 word line on for one row and slows that
+  // row's reads. The port is clocked while the core is in reset, so that its
+  // flops load csb1 high, and then stands.
+  logic port1_clk;
+
+  clock_gate u_port1_gate (
+    .clk         (clk),
+    .enable      (!rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port1_clk)
+  );
+
+  // Place the macro with port 1 deselected
   logic [31:0] macro_data;
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
@@ -82,7 +96,7 @@ module sram_256x32 (
     .addr0  (address),
     .din0   (data),
     .dout0  (macro_data),
-    .clk1   (1'b0),
+    .clk1   (port1_clk),
     .csb1   (1'b1),
     .addr1  (8'h00),
     .dout1  ()
