@@ -44,11 +44,12 @@ endef
 # Run-time SRAM views
 views: $(BUILD)/views/.done
 
-$(STAMPS)/views.sum: flow/views.tcl
+$(STAMPS)/views.sum: flow/views.tcl sram/liberty.py sram/measured.json
 	$(content_stamp)
 
 $(BUILD)/views/.done: $(STAMPS)/views.sum
 	tclsh flow/views.tcl $(KIT_SRAM) $(BUILD)/views
+	python3 sram/liberty.py --measured sram/measured.json --out $(BUILD)/views/lib --check
 	@touch $@
 
 # Synthesis

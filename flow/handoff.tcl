@@ -80,7 +80,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 if {$corner ne ""} {
     read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
-    read_liberty $sram_lib
+    read_liberty [dict get $sram_libs $corner]
 }
 if {[file extension $layout] eq ".def"} {
     read_def $layout

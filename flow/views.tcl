@@ -20,11 +20,15 @@ proc write_text {path text} {
     file rename -force $path.new $path
 }
 
-# Copy every view folder, leaving out the withdrawn macro
+# Copy every view folder but the Liberty, which the project builds from its own measurements, leaving
+# out the withdrawn macro
 file delete -force $out_dir
 file mkdir $out_dir
 set copied 0
 foreach folder [glob -directory $kit_dir -type d *] {
+    if {[file tail $folder] eq "lib"} {
+        continue
+    }
     set target [file join $out_dir [file tail $folder]]
     file mkdir $target
     foreach path [glob -nocomplain -directory $folder -type f *] {
@@ -58,15 +62,4 @@ write_text $lef_path [join $lines "\n"]
 puts "views: ANTENNAGATEAREA on $marked input pins of $macro"
 if {$marked == 0} {
     error "views: no input pin found in $lef_path"
-}
-
-# Drop the 0.04 ns slew limit of the address and mask pins, which no cell meets
-foreach lib_path [glob -directory [file join $out_dir lib] $macro*.lib] {
-    set text [read_text $lib_path]
-    set removed [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {} text]
-    write_text $lib_path $text
-    puts "views: removed $removed slew limits from [file tail $lib_path]"
-    if {$removed == 0} {
-        error "views: no 0.04 ns slew limit found in $lib_path"
-    }
 }

@@ -42,6 +42,7 @@ if {$corner ni $corners} {
 }
 set sdc_file [file join $flow_root constraints $mode.sdc]
 set cell_lib [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
+set sram_lib [dict get $sram_libs $corner]
 foreach path [list $layout $sdc_file $cell_lib $sram_lib] {
     if {![file readable $path]} {
         stop "$path is missing"

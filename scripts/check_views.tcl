@@ -124,6 +124,7 @@ if {$step eq "layout"} {
     if {$corner ni $corners} {
         stop "corner $corner is not one of $corners"
     }
+    set sram_lib [dict get $sram_libs $corner]
     foreach path [list $layout $sdc_file $spef_file $cell_lib $sram_lib] {
         if {![file readable $path]} {
             stop "$path is missing"

@@ -22,7 +22,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
-read_liberty $sram_lib
+read_liberty [dict get $sram_libs $corner]
 read_db $::env(CLOCK_LAYOUT)
 set ::clock_tree_built 1
 read_sdc [file join $flow_root constraints func.sdc]

@@ -36,7 +36,7 @@ set_thread_count $threads
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set cell_lib [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib sky130_fd_sc_hd__$corner.lib]
 set views_dir [file join $root build stabilizer views]
-set sram_lib [file join $views_dir lib ${sram_master}_TT_1p8V_25C.lib]
+set sram_lib [file join $views_dir lib ${sram_master}_$corner.lib]
 set platform_dir [file join $::env(FLOW_HOME) platforms sky130hd]
 set lefs [list [file join $platform_dir lef sky130_fd_sc_hd.tlef] \
     [file join $platform_dir lef sky130_fd_sc_hd_merged.lef] \

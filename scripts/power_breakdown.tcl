@@ -35,7 +35,7 @@ set_thread_count $threads
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set cell_lib [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib sky130_fd_sc_hd__tt_025C_1v80.lib]
 set views_dir [file join $root build stabilizer views]
-set sram_lib [file join $views_dir lib ${sram_master}_TT_1p8V_25C.lib]
+set sram_lib [file join $views_dir lib ${sram_master}_tt_025C_1v80.lib]
 foreach path [list $cell_lib $sram_lib] {
     if {![file isfile $path]} {
         stop "no library $path"

@@ -14,13 +14,9 @@ files = ["tests/tie/stabilizer_tie_tb.sv"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/stabilizer/views/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-lib = { typical = "build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+lib = { slow = "build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", typical = "build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib", fast = "build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
 gds = "build/stabilizer/views/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-[[timing.macro_pin]]
-name = ["u_field*.u_macro/addr0*", "u_field*.u_macro/wmask0*", "u_field*.u_macro/addr1*", "u_strip*.u_macro/addr0*", "u_strip*.u_macro/wmask0*", "u_strip*.u_macro/addr1*"]
-reason = "the SRAM view sets a 0.04 ns slew limit on its address and mask pins that no cell meets"
 
 [[inserted]]
 hold = { scan_en = 0 }

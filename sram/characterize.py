@@ -12,13 +12,14 @@ import threading
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spice import MACRO, ROWS, CORNERS, Cycle, Deck, cell_of, corner_by_name, wire_loads, write_netlist  # noqa: E402
+from spice import (MACRO, ROWS, COLS, CELL, CORNERS, Cycle, Deck, Netlist, cell_of, corner_by_name, macro_netlist,  # noqa: E402
+                   model_lib, shared_devices, wire_loads, write_latch_models, write_netlist)
 
 CORNER_NAMES = [c.name for c in CORNERS.values()]
 
 # Table indexes: clk0 slews and dout0 loads around the layout's, and the input slews at the pins
-CLOCK_SLEWS = [0.05, 0.15, 0.40]
-LOADS = [0.002, 0.010, 0.030]
+CLOCK_SLEWS = [0.05, 0.40]
+LOADS = [0.002, 0.030]
 CONSTRAINT_RELATED_SLEW = 0.15
 CONSTRAINT_SLEWS = [0.10, 1.00]
 MID_SLEW = 0.15
@@ -119,7 +120,7 @@ def short_writes(deck, count):
     """The start cycle only loads the flops and the writes only set the words, so both are short."""
     deck.periods[0], deck.highs[0] = 3.0, 1.0
     for k in range(1, count + 1):
-        deck.periods[k], deck.highs[k] = 8.0, 4.0
+        deck.periods[k], deck.highs[k] = 10.0, 4.0
 
 
 # Read sequence: t_fd at three falls, t_min after two rises, read energy, pin capacitance, leakage
@@ -171,6 +172,42 @@ def read_deck(corner, clock_slew, load, full=False):
     return deck
 
 
+# Leakage: the reduced netlist idle for 60 ns with the clock low, and one bit cell's latch at its
+# operating point, which the lumped rows leave out. The transient operating point is not settled enough
+# to read leakage at its end: the whole netlist drew 5 to 12 mW there, rising toward the fast corner.
+IDLE = 60.0
+
+
+def leakage_deck(corner):
+    deck = Deck(corner, [Cycle(csb=1, address=FIRST), Cycle(csb=1, address=FIRST)], {},
+                clock_slew=MID_SLEW, load=MID_LOAD)
+    deck.periods[0], deck.highs[0] = 3.0, 1.0
+    deck.periods[1], deck.highs[1] = IDLE, 1.0
+    deck.measures = ["let supply = -i(Vdd)",
+                     "meas tran leak_current avg supply from=%gn to=%gn" % (deck.rise(2) - 10.0, deck.rise(2) - 0.5)]
+    return deck
+
+
+def cell_leakage(corner, folder):
+    """Supply current of one bit cell holding a 1 and one holding a 0, word lines low, bit lines high."""
+    os.makedirs(folder, exist_ok=True)
+    netlist = Netlist(macro_netlist())
+    write_latch_models(os.path.join(folder, "latch_models.spice"))
+    cell = shared_devices(netlist.text[CELL])
+    lines = ["* bit cell leakage", ".lib %s %s" % (model_lib(), corner.process), ".include latch_models.spice", cell,
+             ".temp %g" % corner.temp, "Vdd vdd 0 %g" % corner.vdd, "Vbl bl 0 %g" % corner.vdd,
+             "Xone bl bl bl bl 0 0 vdd 0 %s" % CELL, "Xzero bl bl bl bl 0 0 vdd 0 %s" % CELL,
+             ".ic v(xone.q)=%g v(xone.q_bar)=0 v(xzero.q)=0 v(xzero.q_bar)=%g" % (corner.vdd, corner.vdd),
+             ".tran 1n 200n uic", ".control", "run",
+             "meas tran supply avg i(Vdd) from=150n to=200n", "meas tran bit_lines avg i(Vbl) from=150n to=200n",
+             ".endc", ".end"]
+    with open(os.path.join(folder, "deck.sp"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+    figures, failed, seconds = run(folder, os.path.join(folder, "deck.sp"), 600)
+    # Two cells, drawn from both sources
+    return -(figures["supply"] + figures["bit_lines"]) * corner.vdd / 2 * 1e3
+
+
 def read_figures(corner, deck, figures, failed):
     def pick(prefix):
         return [v * 1e9 for k, v in figures.items() if re.match(prefix + r"\d", k)]
@@ -183,11 +220,14 @@ def read_figures(corner, deck, figures, failed):
     if len(t_fd) != 48 or not pick("minf") or not pick("slew"):
         raise RuntimeError("read deck: figures missing (%d t_fd; failed: %s)" % (len(t_fd), sorted(failed)[:5]))
     vdd = corner.vdd
+    # A rise of dout0 before the fall is the column switch's glitch; a later one is the next read
+    high_phase = deck.fall(partner) - deck.rise(partner)
+    glitches = [t for t in pick("minr%d_" % partner) if t < high_phase]
     # Each edge charges the pin from the source, so half the charge over a full swing is C V
     return {
         "t_fd": max(t_fd), "t_fd_min": min(t_fd),
         "t_min_partner_fall": min(pick("minf%d_" % partner)),
-        "t_min_partner_rise": min(pick("minr%d_" % partner)) if pick("minr%d_" % partner) else None,
+        "t_min_partner_rise": min(glitches) if glitches else None,
         "t_min_same_fall": min(pick("minf%d_" % same)),
         "rise_slew": max(pick("slew")), "fall_slew": max(pick("slewf")),
         "read_energy_high_pj": figures["charge_high"] * vdd * 1e12,
@@ -242,16 +282,19 @@ def energy_figures(corner, deck, figures):
 # Minimum clock phases: each test repeats a read pair (and for the low phase a write and its read-back)
 # at one width; a width passes when the data is right and, for the high phase, t_fd is within 10% of a
 # read after a wide phase
-PULSE_TESTS = 5
-PULSE_DECKS = 2
-PULSE_RANGE = {"high": (0.2, 3.0), "low": (0.5, 5.0)}
-WIDE_PHASE = 4.0
+PULSE_TESTS = 4
+PULSE_DECKS = 1
+PULSE_RANGE = {("high", "ss"): (0.4, 2.4), ("high", "tt"): (0.3, 1.8), ("high", "ff"): (0.2, 1.2),
+               ("low", "ss"): (2.5, 7.0), ("low", "tt"): (1.5, 4.5), ("low", "ff"): (1.0, 3.0)}
+WIDE_HIGH = 4.5
+WIDE_LOW = 10.0
+READ_SETTLED = {"ss": 6.8, "tt": 4.2, "ff": 2.8}
 
 
 class PulseSearch:
     def __init__(self, phase, corner):
         self.phase, self.corner = phase, corner
-        self.bounds = list(PULSE_RANGE[phase])
+        self.bounds = list(PULSE_RANGE[(phase, corner.process)])
         self.points = []
 
     def deck(self):
@@ -265,22 +308,22 @@ class PulseSearch:
         short_writes(deck, count)
         deck.wide_reads = (count + 1, count + 2)
         for k in deck.wide_reads:
-            deck.periods[k], deck.highs[k] = 2 * WIDE_PHASE, WIDE_PHASE
+            deck.periods[k], deck.highs[k] = WIDE_HIGH + WIDE_LOW, WIDE_HIGH
         tests = []
         for width in widths:
             start = len(cycles)
             if self.phase == "high":
                 group = [Cycle(csb=0, address=FIRST), Cycle(csb=0, address=PARTNER)]
                 for j in range(2):
-                    deck.highs[start + j], deck.periods[start + j] = width, width + WIDE_PHASE
+                    deck.highs[start + j], deck.periods[start + j] = width, width + WIDE_LOW
             else:
                 word = written if len(tests) % 2 == 0 else written ^ 0xFFFFFFFF
                 reread = FIRST if len(tests) % 2 == 0 else PARTNER
                 group = [Cycle(csb=0, address=reread), Cycle(csb=0, web=0, address=SAME_COLUMN, data=word),
                          Cycle(csb=0, address=SAME_COLUMN)]
                 for j in range(2):
-                    deck.highs[start + j], deck.periods[start + j] = WIDE_PHASE, WIDE_PHASE + width
-                deck.highs[start + 2], deck.periods[start + 2] = WIDE_PHASE, 2 * WIDE_PHASE
+                    deck.highs[start + j], deck.periods[start + j] = WIDE_HIGH, WIDE_HIGH + width
+                deck.highs[start + 2], deck.periods[start + 2] = WIDE_HIGH, WIDE_HIGH + WIDE_LOW
             cycles += group
             tests.append((width, start, group))
         cycles.append(Cycle(csb=1, address=SAME_COLUMN))
@@ -289,9 +332,13 @@ class PulseSearch:
         lines = []
         reads = [(k, cycles[k].address) for k in range(count + 1, len(cycles)) if cycles[k].csb == 0 and cycles[k].web == 1]
         words = {FIRST: PATTERN, PARTNER: INVERSE}
+        # A read with a short low phase passes when its data stands at dout0 at the time a read with a
+        # wide phase settles, even after the next rise: the sense amplifiers resolved in time
+        settled = READ_SETTLED[self.corner.process]
         for k, address in reads:
+            at = deck.fall(k) + settled if self.phase == "low" else deck.rise(k + 1) - 0.02
             for bit in range(32):
-                lines.append("meas tran data%d_%d find v(dout0_%d) at=%gn" % (k, bit, bit, deck.rise(k + 1) - 0.02))
+                lines.append("meas tran data%d_%d find v(dout0_%d) at=%gn" % (k, bit, bit, at))
             for bit in (0, 1, 2, 3):
                 lines.append("meas tran fd%d_%d trig v(clk0) val=%g fall=1 td=%gn targ v(dout0_%d) val=%g cross=1 td=%gn"
                              % (k, bit, half, deck.fall(k) - 0.2, bit, half, deck.fall(k) - 0.2))
@@ -337,20 +384,25 @@ class PulseSearch:
 # control row, each word written from its inverse
 STUCK_ROW = 0x54 >> 1
 CONTROL_ROW = 0x2A >> 1
+PORT1_IDLE = 100.0
 
 
 def port1_deck(corner):
     stuck, control = STUCK_ROW << 1, CONTROL_ROW << 1
     cycles, count = written_first([
-        Cycle(csb=1, address=stuck), Cycle(csb=0, web=0, address=stuck, data=PATTERN),
+        Cycle(csb=1, address=stuck), Cycle(csb=1, address=stuck), Cycle(csb=0, web=0, address=stuck, data=PATTERN),
         Cycle(csb=0, address=stuck), Cycle(csb=0, web=0, address=control, data=PATTERN),
         Cycle(csb=0, address=control)], [(stuck, INVERSE), (control, INVERSE)])
     deck = Deck(corner, cycles, {}, clock_slew=MID_SLEW, load=MID_LOAD)
     short_writes(deck, count)
+    # The clk1 pulse that sets the stuck state also precharges port 1's bit lines, which the tie-off
+    # never does: an idle cycle lets the stuck row's cells pull them to where they would stand
+    idle = count + 1
+    deck.periods[idle], deck.highs[idle] = PORT1_IDLE, 2.0
     deck.port1_row = STUCK_ROW
     half = corner.vdd / 2
     lines = []
-    for k, row, address in ((count + 2, "stuck", stuck), (count + 4, "control", control)):
+    for k, row, address in ((idle + 2, "stuck", stuck), (idle + 4, "control", control)):
         for bit in range(32):
             lines.append("meas tran data_%s_%d find v(dout0_%d) at=%gn" % (row, bit, bit, deck.rise(k + 1) - 0.02))
             if (PATTERN >> bit) & 1:
@@ -360,6 +412,9 @@ def port1_deck(corner):
         cell = "xmem.xbank0.xbitcell_array.xbitcell_array.xbit_r%d_c%d.q" % (address >> 1, 0)
         lines.append("meas tran flip_%s trig v(clk0) val=%g fall=1 td=%gn targ v(%s) val=%g cross=1 td=%gn"
                      % (row, half, deck.fall(k - 1) - 0.5, cell, half, deck.fall(k - 1) - 0.5))
+    # Port 1's bit lines of bit 0's column as the deciding write starts
+    for line in ("bl_1_0", "br_1_0"):
+        lines.append("meas tran %s_at_write find v(xmem.xbank0.%s) at=%gn" % (line, line, deck.fall(idle + 1)))
     wordline = "xmem.xbank0.wl_1_%d" % STUCK_ROW
     lines.append("meas tran port1_wordline min v(%s) from=%gn to=%gn" % (wordline, deck.rise(1), deck.rise(len(cycles))))
     deck.measures = lines
@@ -368,7 +423,8 @@ def port1_deck(corner):
 
 def port1_figures(corner, figures):
     # The stuck row's port-1 word line stays on from the first clk1 pulse to the end
-    result = {"port1_wordline_min_v": figures.get("port1_wordline")}
+    result = {"port1_wordline_min_v": figures.get("port1_wordline"),
+              "port1_bit_lines_at_write_v": [figures.get("bl_1_0_at_write"), figures.get("br_1_0_at_write")]}
     for row in ("stuck", "control"):
         wrong = [bit for bit in range(32)
                  if abs(figures.get("data_%s_%d" % (row, bit), -1) - corner.vdd * ((PATTERN >> bit) & 1)) > 0.1 * corner.vdd]
@@ -480,6 +536,15 @@ class Sweep:
 
 
 # Measurements file for the Liberty views
+def pulse_bound(results, phase, process):
+    """A phase's least width that passed; a corner not yet searched takes the slow corner's, which bounds
+    it, since every stage of the macro is slower there."""
+    for name in ("pulse_%s_%s" % (phase, process), "pulse_%s_ss" % phase):
+        if name in results:
+            return results[name]["bounds"][1]
+    raise SystemExit("characterize: no %s pulse width at ss" % phase)
+
+
 def collect(results, measured_path):
     """Assemble each corner's tables from the runs' results."""
     corners = {}
@@ -506,7 +571,8 @@ def collect(results, measured_path):
                 constraints[kind][group] = {
                     edge: [[round(results["%s_%s_t%g" % (kind, process, slew)]["results"][group][edge], 4)
                             for slew in CONSTRAINT_SLEWS]] for edge in ("rise", "fall")}
-        middle = read(MID_SLEW, MID_LOAD)
+        # Energy and pin charge from the read at the sharpest clock and lightest load
+        middle = read(CLOCK_SLEWS[0], LOADS[0])
         energy = results["energy_" + process]
         caps = dict(middle["pin_cap_pf"], **energy["pin_cap_pf"])
         capacitance = {"clk0": caps["clk0"], "addr0": caps["addr0_0"], "din0": caps["din0_0"],
@@ -523,15 +589,18 @@ def collect(results, measured_path):
             "constraint_related_slew_ns": [CONSTRAINT_RELATED_SLEW],
             "constraint_slew_ns": CONSTRAINT_SLEWS,
             "setup": constraints["setup"], "hold": constraints["hold"],
-            "min_pulse_width": {phase: round(results["pulse_%s_%s" % (phase, process)]["bounds"][1], 4)
-                                for phase in ("high", "low")},
+            "min_pulse_width": {phase: round(pulse_bound(results, phase, process), 4) for phase in ("high", "low")},
             "capacitance_pf": {pin: round(value, 5) for pin, value in capacitance.items()},
             "energy_pj": {"read": {"rise": round(middle["read_energy_high_pj"], 3), "fall": round(middle["read_energy_low_pj"], 3)},
                           "write": {k: round(v, 3) for k, v in energy["write"].items()},
                           "deselected": {k: round(v, 3) for k, v in energy["deselected"].items()}},
-            "leakage_mw": round(results["full_" + process]["leakage_mw"], 5),
+            "leakage_mw": round(results["leakage_" + process]["leakage_mw"], 5),
         }
-    measured = {"macro": MACRO, "generator": "sram/characterize.py", "corners": corners}
+    bounded = ["the %s phase's minimum width at %s is the ss figure" % (phase, c) for c in ("tt", "ff")
+               for phase in ("high", "low") if "pulse_%s_%s" % (phase, c) not in results]
+    measured = {"macro": MACRO, "generator": "sram/characterize.py",
+                "note": "Written by sram/characterize.py from its runs; do not edit. " + "; ".join(bounded),
+                "corners": corners}
     with open(measured_path, "w") as out:
         out.write(json.dumps(measured, indent=1, sort_keys=True) + "\n")
     log("wrote %s" % measured_path)
@@ -580,6 +649,9 @@ def main():
                 json.dump(results, out, indent=1, sort_keys=True)
 
     def one(name, deck, judge):
+        if name in results:
+            log("%s done before" % name)
+            return results[name]
         folder = os.path.join(args.out, name)
         figures, failed, seconds = run(folder, deck.write(folder), args.timeout)
         value = judge(figures, failed)
@@ -589,6 +661,9 @@ def main():
         return value
 
     def chain(name, sweep, decks=SEARCH_DECKS):
+        if name in results:
+            log("%s done before" % name)
+            return
         for step in range(decks):
             folder = os.path.join(args.out, "%s_%d" % (name, step))
             deck = sweep.deck()
@@ -601,10 +676,32 @@ def main():
             keep(name, {"bounds": {"%s_%d" % key: value for key, value in sweep.bounds.items()},
                         "results": sweep.results(), "points": sweep.points})
 
-    # Submit the longest runs first: the whole netlist, then the read grid, single decks and the chains
+    # Submit the read grid first, then the whole netlist, single decks and the chains
     futures = []
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         for corner in corners:
+            if "read" in steps:
+                for clock_slew in CLOCK_SLEWS:
+                    for load in LOADS:
+                        name = "read_%s_s%g_c%g" % (corner.process, clock_slew, load)
+                        deck = read_deck(corner, clock_slew, load)
+                        futures.append(pool.submit(one, name, deck, lambda f, x, c=corner, d=deck: read_figures(c, d, f, x)))
+        for corner in corners:
+            if "leak" in steps:
+                name = "leakage_%s" % corner.process
+                deck = leakage_deck(corner)
+                cells = ROWS * COLS - len(deck.kept_rows()) * COLS
+
+                def leakage(f, x, c=corner, cells=cells):
+                    per_cell = cell_leakage(c, os.path.join(args.out, "cell_leakage_" + c.process))
+                    reduced = f["leak_current"] * c.vdd * 1e3
+                    return {"leakage_mw": reduced + cells * per_cell, "reduced_mw": reduced,
+                            "cell_mw": per_cell, "lumped_cells": cells}
+                futures.append(pool.submit(one, name, deck, leakage))
+            if "mid" in steps:
+                name = "midpoint_%s" % corner.process
+                deck = read_deck(corner, MID_SLEW, MID_LOAD)
+                futures.append(pool.submit(one, name, deck, lambda f, x, c=corner, d=deck: read_figures(c, d, f, x)))
             if "full" in steps:
                 name = "full_%s" % corner.process
                 deck = read_deck(corner, MID_SLEW, MID_LOAD, full=True)
@@ -622,13 +719,6 @@ def main():
                             low, high = found["din0_%d" % direction]
                             sweep.bounds[("din0", direction)] = [low - 0.008, high + 0.008]
                         futures.append(pool.submit(chain, name, sweep, 1))
-        for corner in corners:
-            if "read" in steps:
-                for clock_slew in CLOCK_SLEWS:
-                    for load in LOADS:
-                        name = "read_%s_s%g_c%g" % (corner.process, clock_slew, load)
-                        deck = read_deck(corner, clock_slew, load)
-                        futures.append(pool.submit(one, name, deck, lambda f, x, c=corner, d=deck: read_figures(c, d, f, x)))
         for corner in corners:
             if "port1" in steps and corner.process in ("ss", "ff"):
                 name = "port1_%s" % corner.process

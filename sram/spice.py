@@ -263,7 +263,7 @@ class Deck:
     edges[pin][cycle] gives the change's time against that rise (negative for before it).
     """
 
-    def __init__(self, corner, cycles, memory, period=10.0, high=5.0, clock_slew=0.1,
+    def __init__(self, corner, cycles, memory, period=14.5, high=4.5, clock_slew=0.1,
                  input_slew=0.1, load=0.005, wire=True, full=False, title="SRAM port-0 deck"):
         self.corner = corner
         self.cycles = cycles
@@ -283,6 +283,7 @@ class Deck:
         self.step = 0.05
         self.start = 1.0
         self.options = "reltol=1e-3"
+        self.stop = None
         self.threads = 1
 
     # Clock edges
@@ -370,7 +371,7 @@ class Deck:
             elif base == "dout1":
                 lines.append("Cload_%s %s 0 1f" % (net(pin), net(pin)))
         lines.append("Xmem " + " ".join(net(p) for p in pins) + " " + MACRO)
-        stop = self.rise(len(self.cycles))
+        stop = self.stop if self.stop is not None else self.rise(len(self.cycles))
         lines.append(".tran %gn %gn" % (self.step, stop))
         lines.append(".control")
         # Keep only the waveforms that the measures read

@@ -29,21 +29,33 @@ def table_value(group, name, row, column):
     return float(rows[row].strip('" ').split(",")[column])
 
 
+def interpolated(group, name, first, second):
+    """A two-index table read between its points, as a timer reads it."""
+    rows = [[float(v) for v in row.strip('" ').split(",")] for row in group.child(name).attr("values")]
+    template = characterization
+    x, y = template.CLOCK_SLEWS, template.LOADS
+    i = max(j for j in range(len(x) - 1) if x[j] <= first)
+    k = max(j for j in range(len(y) - 1) if y[j] <= second)
+    u = (first - x[i]) / (x[i + 1] - x[i])
+    v = (second - y[k]) / (y[k + 1] - y[k])
+    return ((1 - u) * (1 - v) * rows[i][k] + u * (1 - v) * rows[i + 1][k]
+            + (1 - u) * v * rows[i][k + 1] + u * v * rows[i + 1][k + 1])
+
+
 def read_view(path):
     """t_fd and t_min at the middle of the read tables and din0's setup and hold, from the view."""
     library = parse_liberty(open(path).read())
     cell = library.child("cell", MACRO)
-    row = characterization.CLOCK_SLEWS.index(characterization.MID_SLEW)
-    column = characterization.LOADS.index(characterization.MID_LOAD)
+    point = (characterization.MID_SLEW, characterization.MID_LOAD)
     figures = {}
     for bus in cell.children("bus"):
         for holder in [bus] + bus.children("pin"):
             for timing in holder.children("timing"):
                 kind = timing.attrs.get("timing_type")
                 if bus.name == "dout0" and kind == "falling_edge":
-                    figures["t_fd"] = table_value(timing, "cell_rise", row, column)
+                    figures["t_fd"] = interpolated(timing, "cell_rise", *point)
                 elif bus.name == "dout0" and kind == "rising_edge":
-                    figures["t_min"] = table_value(timing, "cell_fall", row, column)
+                    figures["t_min"] = interpolated(timing, "cell_fall", *point)
                 elif bus.name == "din0" and kind in ("setup_rising", "hold_rising"):
                     check = kind.split("_")[0]
                     figures[check + "_rise"] = table_value(timing, "rise_constraint", 0, 0)

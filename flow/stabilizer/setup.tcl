@@ -13,7 +13,10 @@ set cell_lef [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]
 set cell_lib_dir [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib]
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_lef [file join $views_dir lef $sram_master.lef]
-set sram_lib [file join $views_dir lib ${sram_master}_TT_1p8V_25C.lib]
+set sram_libs [dict create]
+foreach corner_name {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
+    dict set sram_libs $corner_name [file join $views_dir lib ${sram_master}_$corner_name.lib]
+}
 set rc_script [file join $platform_dir setRC.tcl]
 set rc_rules_dir [file join $::env(PDK_ROOT) sky130A libs.tech openlane]
 set extraction_rules [dict create \
@@ -21,11 +24,11 @@ set extraction_rules [dict create \
     tt_025C_1v80 [file join $rc_rules_dir rules.openrcx.sky130A.nom.calibre] \
     ff_n40C_1v95 [file join $rc_rules_dir rules.openrcx.sky130A.min.calibre]]
 
-# Setup is timed at the slow corner, hold at both; the SRAMs have a typical view only
+# Setup is timed at the slow corner, hold at both
 set corners {slow fast}
 set corner_libs [dict create \
-    slow [list [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib] $sram_lib] \
-    fast [list [file join $cell_lib_dir sky130_fd_sc_hd__ff_n40C_1v95.lib] $sram_lib]]
+    slow [list [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib] [dict get $sram_libs ss_100C_1v60]] \
+    fast [list [file join $cell_lib_dir sky130_fd_sc_hd__ff_n40C_1v95.lib] [dict get $sram_libs ff_n40C_1v95]]]
 
 # Cells
 set site unithd
@@ -117,6 +120,11 @@ set clock_driver_steps {
 }
 set clock_max_skew 0.25
 set sram_clock_gate_delay 0.35
+set sram_clock_advance 0.7
+set read_data_buffer sky130_fd_sc_hd__buf_2
+set sram_read_delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
 set sram_clock_reach 150
 
 # Hold slack kept at both corners for the routed wires, and on the extracted wires in the ECO, with
@@ -126,12 +134,13 @@ set hold_margin 0.10
 # ECO rounds on the extracted wires, each routed again, until setup keeps a margin for the
 # difference between the flow's extraction and sign-off's
 set eco_rounds 10
-set eco_setup_margin 0.10
+set eco_setup_margin 0.20
 
 # The ECO rounds hold the clock nets below the constraints' 200 ps by a margin for the differences
 # between the flow's extraction and sign-off's. Where a tap's net is over it, every tap drives eight
 # buffers of a new level.
 set eco_clock_slew 0.19
+set clock_slew_limit 0.20
 set eco_tap_slew 0.16
 set eco_tap_splits 3
 set eco_tap_buffer sky130_fd_sc_hd__clkbuf_16

@@ -1,0 +1,29 @@
+# SRAM macro views: the measured Liberty of each corner judged against fresh simulations
+include = "signoff/sram_256x32.limits.toml"
+
+[[corner]]
+name = "ss_100C_1v60"
+lib = ["build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib"]
+
+[[corner]]
+name = "tt_025C_1v80"
+lib = ["build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib"]
+
+[[corner]]
+name = "ff_n40C_1v95"
+lib = ["build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib"]
+
+# The netlist that the characterization simulated: the kit's, with the layout's wire load and the bit
+# cells on shared device cards
+[library]
+cells = ["sky130_sram_1kbyte_1rw1r_32x256_8"]
+netlist = "build/sram/netlist/{corner}/{cell}.sp"
+
+# The views' own check: one read, t_min, setup and hold at each corner simulated again against the
+# views, which stands in for the arcs that cannot be simulated here (signoff/pending)
+[[fault]]
+name = "sram_access_shortened"
+build = "python3 tests/faults/shorten_sram_access.py build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib"
+command = "python3 sram/view_check.py --corners ss --views build/stabilizer/views/lib --out build/sram/view_check_fault"
+says = "FAIL ss_100C_1v60/t_fd"
+needs = ["build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib"]
