@@ -23,6 +23,44 @@ apply_route_adjustments
 global_placement -timing_driven -routability_driven -routability_max_density $place_max_density \
     -density $place_density -pad_left $place_padding -pad_right $place_padding
 
+# Stand each SRAM's read-data flops beside its dout0 pins, each behind one buffer at the pin. The read
+# fills most of the low phase, and dout0 falls with a slow edge (1.3 ns at ss even unloaded), which a
+# short net to one buffer keeps near the slew limit. The buffer's own net is left to no repair, which
+# would otherwise string buffers along it.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]-1]
+    foreach term [$inst getITerms] {
+        set pin [[$term getMTerm] getName]
+        if {![regexp {^dout0\[([0-9]+)\]$} $pin -> bit]} {
+            continue
+        }
+        set flop [$block findInst "$wrapper.read_data\[$bit\]\$_DFF_P_"]
+        if {$flop eq "NULL"} {
+            error "place: no read-data flop behind [$inst getName]/$pin"
+        }
+        lassign [$term getAvgXY] - x y
+        set read_net [$term getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $read_data_buffer] "[$inst getName]_read_buffer$bit"]
+        set buffered [odb::dbNet_create $block "[$read_net getName]_buffered"]
+        [$flop findITerm D] disconnect
+        [$flop findITerm D] connect $buffered
+        [$buffer findITerm A] connect $read_net
+        [$buffer findITerm X] connect $buffered
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $flop setLocation $x $y
+        $buffered setDoNotTouch 1
+        incr moved
+    }
+}
+global_connect
+puts "place: $moved read-data flops stand at their dout0 pins behind a buffer each"
+
 # Give every tied pin its own tie cell next to it
 repair_tie_fanout -separation 4 $tie_cell/LO
 repair_tie_fanout -separation 4 $tie_cell/HI

@@ -21,6 +21,20 @@ foreach inst [$block getInsts] {
     lappend sram_clock_pins $inst $term $gate
 }
 
+# Stand each port-1 clock gate beside its clk1 pin, which lies at the macro's far corner, so that
+# its short wire keeps the clock-path slew limit. The gate pulses only while the core is in reset.
+foreach {inst term gate} $sram_clock_pins {
+    set port1_term [$inst findITerm clk1]
+    set port1_gate [lindex [lmap gate_term [[$port1_term getNet] getITerms] {expr {[$gate_term isOutputSignal] ? [$gate_term getInst] : [continue]}}] 0]
+    if {$port1_gate eq "" || ![string match *dlclkp* [[$port1_gate getMaster] getName]]} {
+        error "clock: [$inst getName] clk1 is not driven by a clock gate"
+    }
+    [$port1_term getNet] setSigType CLOCK
+    lassign [$port1_term getAvgXY] - pin_x pin_y
+    $port1_gate setLocation $pin_x $pin_y
+    $port1_gate setPlacementStatus PLACED
+}
+
 # Give the core clock's gates the strongest drive of their kind, so that each gated branch starts
 # with a sharp edge
 set clock_net [$block findNet clk]
@@ -187,10 +201,11 @@ proc net_driver {net} {
 
 # Stand each SRAM's clock gate beside its clock pin, so that a short wire with a sharp edge reaches
 # the pin. Feed it from the tree net near the macro whose arrival, plus the gate's own delay, comes
-# closest to the mean arrival at the wrapper's registers: the request registers, which launch the
+# closest to the mean arrival at the wrapper's registers (the request registers, which launch the
 # address and control, and the address, data and read-data flops behind the wrapper's other clock
-# gates. The leaves of the tree stand at different depths, so a net is picked by its arrival, not
-# by its level.
+# gates), less an advance. The macro's inputs hold for up to 0.4 ns after the rise at ss, and the
+# advance keeps those paths clear of hold cells at the crowded pin edges. The leaves of the tree stand
+# at different depths, so a net is picked by its arrival, not by its level.
 estimate_parasitics -placement
 set tree_drivers [lmap inst [$block getInsts] {
     expr {[string match clkbuf_*_clknet_clock_tap_* [$inst getName]] ? $inst : [continue]}
@@ -205,7 +220,7 @@ foreach {inst term gate} $sram_clock_pins {
             lappend arrivals [clock_arrival [get_full_name $clock_pin]]
         }
     }
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_advance}]
     set sram_targets([$inst getName]) $target
 
     lassign [$term getAvgXY] - pin_x pin_y
@@ -239,6 +254,49 @@ foreach {inst term gate} $sram_clock_pins {
         [$gate findITerm CLK] connect [[$best findITerm X] getNet]
     }
 }
+
+# Clock each wrapper's read-data flops later, through a chain of delay cells behind their gate and
+# each of its copies. The read starts at the fall of clk0, and the macro takes most of the low phase
+# at ss; the skew comes out of the hold window that dout0's change after the next rise leaves, which
+# is narrowest at ff. The chain stands after the gate, so that the gate's enable keeps its timing.
+set delayed 0
+foreach inst [$block getInsts] {
+    if {![string match *.u_read_gate.u_cell* [$inst getName]] || [string match *_delay* [$inst getName]]} {
+        continue
+    }
+    set flops_net [[$inst findITerm GCLK] getNet]
+    [$inst findITerm GCLK] disconnect
+    set output [odb::dbNet_create $block "[$inst getName]_gclk"]
+    $output setSigType CLOCK
+    [$inst findITerm GCLK] connect $output
+    lassign [$inst getLocation] x y
+    set index 0
+    foreach master $sram_read_delay_cells {
+        incr index
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$inst getName]_delay$index"]
+        [$cell findITerm A] connect $output
+        if {$index == [llength $sram_read_delay_cells]} {
+            set output $flops_net
+        } else {
+            set output [odb::dbNet_create $block "[$inst getName]_delay${index}_clk"]
+            $output setSigType CLOCK
+        }
+        [$cell findITerm X] connect $output
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    if {$index == 0} {
+        [$inst findITerm GCLK] disconnect
+        odb::dbNet_destroy $output
+        [$inst findITerm GCLK] connect $flops_net
+    }
+    incr delayed
+}
+if {[llength $sram_read_delay_cells]} {
+    global_connect
+    detailed_placement
+}
+puts "clock: $delayed read-data gates with [llength $sram_read_delay_cells] delay cells behind each"
 
 # Report each SRAM clock pin against its wrapper's registers
 estimate_parasitics -placement
