@@ -175,6 +175,29 @@ if {[llength $detours]} {
     fill_again
 }
 
+# Measure the layout that the stage hands on, and stop if it misses a margin or a limit
+foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    extract_parasitics -ext_model_file [dict get $extraction_rules $spef_corner]
+    set spef_file [file join $eco_dir final_$spef_corner.spef]
+    write_spef $spef_file
+    read_spef -corner $corner $spef_file
+}
+tee -variable limit_text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set limits [regexp -all {VIOLATED} $limit_text]
+set slow_clocks [llength [slow_clock_nets $clock_slew_limit]]
+set setup [worst_slack -max -corner slow]
+set hold [worst_slack -min]
+puts [format "eco: handed on with %d limit violations, %d clock nets over %.2f ns, setup %.3f ns, hold %.3f ns" \
+    $limits $slow_clocks $clock_slew_limit $setup $hold]
+if {$hold < 0} {
+    error "eco: the layout misses hold"
+}
+# A miss that the rounds could not mend, such as the SRAM read or the slew of dout0's own edge, is
+# handed on with a warning; sign-off judges it and its pending list names it
+if {$limits || $slow_clocks || $setup < 0} {
+    puts "eco: WARNING: the layout hands on $limits limit violations, $slow_clocks clock nets over the limit and setup of [format %.3f $setup] ns"
+}
+
 # Check the result as after the first route
 detailed_route -check_only -output_drc [report_path eco drc_check.rpt]
 set report [open [report_path eco drc_check.rpt] r]

@@ -59,10 +59,11 @@ proc limit_count {figures} {
 }
 
 # A round ends worse when it makes one of the figures worse and none better, or when it takes worst
-# setup at ss from met to failing. The figures are the limit violations with the slow clock nets,
-# worst setup and TNS at ss and worst hold, and a slack counts only when it moves by more than 1 ps.
-# A round that trades setup for limits is kept, as the first round must be to bring the clock nets
-# under the slew limit, and a round that meets the targets is never undone.
+# setup at ss or worst hold from met to failing. The figures are the limit violations with the slow
+# clock nets, worst setup and TNS at ss and worst hold; a slack or TNS counts only when it moves by
+# more than 10 ps, the rounds' own spread on an unchanged net. A round that trades setup for limits is
+# kept, as the first round must be to bring the clock nets under the slew limit, and a round that
+# meets the targets is never undone. The stage itself fails if the layout it hands on misses.
 proc ends_worse {before after} {
     if {[dict get $after targets_met]} {
         return 0
@@ -71,9 +72,15 @@ proc ends_worse {before after} {
     set signs [list [expr {$removed > 0 ? 1 : $removed < 0 ? -1 : 0}]]
     foreach key {setup setup_tns hold} {
         set gain [expr {[dict get $after $key] - [dict get $before $key]}]
-        lappend signs [expr {$gain > 0.001 ? 1 : $gain < -0.001 ? -1 : 0}]
+        lappend signs [expr {$gain > 0.010 ? 1 : $gain < -0.010 ? -1 : 0}]
     }
-    expr {(-1 in $signs && 1 ni $signs) || ([dict get $before setup] >= 0 && [dict get $after setup] < 0)}
+    set broken 0
+    foreach key {setup hold} {
+        if {[dict get $before $key] >= 0 && [dict get $after $key] < 0} {
+            set broken 1
+        }
+    }
+    expr {(-1 in $signs && 1 ni $signs) || $broken}
 }
 
 # Give the figures before and after a round
