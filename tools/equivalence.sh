@@ -13,7 +13,7 @@ work=$(realpath -m "$3")
 rm -rf "$work"
 mkdir -p "$work/in"
 cells_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-sram_lib=$(realpath build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib)
+sram_lib=$(realpath build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib)
 cp "$cells_lib" "$sram_lib" "$work/in/"
 cp -r "$stages" "$work/in/stages"
 

@@ -10,7 +10,7 @@ set cell_lib_dir [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd li
 set platform_dir [file join $::env(FLOW_HOME) platforms sky130hd]
 set sram sky130_sram_1kbyte_1rw1r_32x256_8
 read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib]
-read_liberty [file join $views_dir lib ${sram}_TT_1p8V_25C.lib]
+read_liberty [file join $views_dir lib ${sram}_ss_100C_1v60.lib]
 read_lef [file join $platform_dir lef sky130_fd_sc_hd.tlef]
 read_lef [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]
 read_lef [file join $views_dir lef $sram.lef]
