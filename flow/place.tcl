@@ -25,8 +25,9 @@ global_placement -timing_driven -routability_driven -routability_max_density $pl
 
 # Stand each SRAM's read-data flops beside its dout0 pins, each behind one buffer at the pin. The read
 # fills most of the low phase, and dout0 falls with a slow edge (1.3 ns at ss even unloaded), which a
-# short net to one buffer keeps near the slew limit. The buffer's own net is left to no repair, which
-# would otherwise string buffers along it.
+# short net to one buffer keeps near the slew limit. Both nets are left to no repair: on these paths
+# the repairs strung buffers along dout0 and, in the ECO, took setup from -0.6 to -2.1 ns in three
+# rounds without mending any of them.
 set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
@@ -54,6 +55,7 @@ foreach inst [$block getInsts] {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         $flop setLocation $x $y
+        $read_net setDoNotTouch 1
         $buffered setDoNotTouch 1
         incr moved
     }
