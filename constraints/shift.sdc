@@ -21,3 +21,11 @@ set crossing_bound 12.5
 
 source constraints/interface.sdc
 source constraints/scan.sdc
+
+# Port-1 clock gates
+# Each macro's port-1 gate is enabled by the core reset, which in test mode is
+# the rst_n port itself, past the synchronizer, so the port is the enable's
+# only start in shift. The tester sets rst_n with the shift clock stopped; the
+# port is launched at the shift clock here so that the reset's bound of one
+# core period, and no hold relation, reach the gates' enable pins as well.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
