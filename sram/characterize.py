@@ -283,7 +283,9 @@ def energy_figures(corner, deck, figures):
 # at one width; a width passes when the data is right and, for the high phase, t_fd is within 10% of a
 # read after a wide phase
 PULSE_TESTS = 4
-PULSE_DECKS = 1
+# Decks in each search: the low phase at ss, whose first deck leaves a 0.9 ns bracket near the 80 MHz
+# low phase, gets a second deck at 0.18 ns steps
+PULSE_DECKS = {("low", "ss"): 2}
 PULSE_RANGE = {("high", "ss"): (0.4, 2.4), ("high", "tt"): (0.3, 1.8), ("high", "ff"): (0.2, 1.2),
                ("low", "ss"): (2.5, 7.0), ("low", "tt"): (1.5, 4.5), ("low", "ff"): (1.0, 3.0)}
 WIDE_HIGH = 4.5
@@ -732,7 +734,8 @@ def main():
             if "pulse" in steps:
                 for phase in ("high", "low"):
                     name = "pulse_%s_%s" % (phase, corner.process)
-                    futures.append(pool.submit(chain, name, PulseSearch(phase, corner), PULSE_DECKS))
+                    futures.append(pool.submit(chain, name, PulseSearch(phase, corner),
+                                               PULSE_DECKS.get((phase, corner.process), 1)))
             if "sweep" in steps:
                 for kind in ("setup", "hold"):
                     for slew in CONSTRAINT_SLEWS:
