@@ -829,3 +829,184 @@ with the requirements, the specification and the changed files only.
      - The rule stays on the trunk, the H-tree and the taps (T-2); hold
        repair cells are counted with the cells by kind.
      - runs/clock_route_1_3.rst
+
+Reading of release 1.3 and the release 1.4 plan
+-----------------------------------------------
+
+The reading of release 1.3 gave M-1 to M-3, and a reviewer given the
+requirements, the plan, the kit's view and netlist of the macro and the
+release 1.3 records gave N-1 to N-5 on the plan of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M-1
+     - Every path at the macros was timed on the kit's typical-only view, an
+       analytical estimate (0.34 to 0.48 ns access) read at ss and ff with a
+       10% derate.
+     - high
+     - The macro is characterized at the three corners and the block is
+       timed on the measured views; the derate is gone. The read takes
+       6.35 to 6.56 ns after the fall at ss.
+     - runs/sram_characterization_1_4.rst; runs/signoff_1_4.rst
+   * - M-2
+     - The ECO kept a round that made the design worse (round 8 of release
+       1.3: setup +0.103 to -0.961 ns).
+     - medium
+     - Each round runs in a session of its own; a round that makes a figure
+       worse and none better, or breaks setup or hold that held, is run
+       again from its own database without each kind of change in turn, and
+       the kind that caused it stays out. The literal rule (any figure
+       worse) would undo the first round, which trades setup for the clock
+       nets' slew. The stage fails if the layout it hands on misses hold
+       (Z1).
+     - the ECO log in runs/signoff_1_4.rst
+   * - M-3
+     - Register spread and the families' offsets stay open.
+     - low
+     - Carried in the pending list; release 1.4 changes the tree only at the
+       SRAM gates and the read-data gates, and reports the spread.
+     - ``make check-clocks``; runs/signoff_1_4.rst
+   * - N-1
+     - The read has the low phase, not the period.
+     - high
+     - t_fd is measured from the fall and kept as a ``falling_edge`` arc; the
+       phases' minimum widths are ``min_pulse_width``; the read is timed at
+       its worse phase (48/52, the duty cycle the block needs).
+     - runs/sram_characterization_1_4.rst; sign-off ``slack`` items
+   * - N-2
+     - Port 1 tied off with ``clk1`` low is never deselected.
+     - high
+     - The deck found the stuck row's read 0.17 ns slower at ss and its
+       write three times slower at ff; the wrapper clocks port 1 while the
+       core is in reset.
+     - the port-1 deck; the bench; sign-off ``rtl``
+   * - N-3
+     - A whole ``models`` run cannot finish on this netlist.
+     - medium
+     - The typical corner is locked as unlike the kit's view; the judging
+       uses the characterization's netlist; ``logic`` and ``arcs`` are left
+       out with ``tool:`` rows and the measured time, and
+       ``sram/view_check.py`` stands in.
+     - runs/sram_models_1_4.rst
+   * - N-4
+     - The reduced-netlist rule did not protect the figures that matter.
+     - medium
+     - The rule is written as the plan states it, and not met: the whole
+       netlist's operating point took over 20 minutes and no read on it
+       finished. Every figure rests on the reduced netlist, which is on the
+       pending list.
+     - signoff/pending
+   * - N-5
+     - The fixes trade the hold window, and t_min depends on the sequence.
+     - medium
+     - t_min is measured for both orders (1.29 ns at ff for the partner
+       column); the read's skew is sized inside that window.
+     - runs/sram_characterization_1_4.rst; hold items at ff
+
+Release 1.4 changes
+-------------------
+
+The ECO's undo rule, the constraint and flow changes for the measured views,
+the port-1 clock and the read's clock skew went to two fresh reviewers, who
+had the requirements, the plan and the changes only (Z1 to Z7, then X1 to
+X5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Z1
+     - A round that clears one limit while breaking hold or setup would be
+       kept, and the stage ended without error at the round limit.
+     - high
+     - A round that breaks setup or hold that held is undone. The stage
+       measures the layout it hands on, fails on negative hold, and prints a
+       warning with the count of limit violations and clock nets over the
+       limit and the worst setup. It does not fail on those, because the
+       SRAM read and the slew of ``dout0``'s own edge cannot be mended by
+       the rounds (release 1.4's layout hands on such misses, which
+       sign-off lists).
+     - the ECO log
+   * - Z2
+     - A few picoseconds of noise undid rounds and left a kind of change out
+       for good.
+     - medium
+     - Slacks and TNS count only beyond 10 ps.
+     - the ECO log
+   * - Z3
+     - The duty-cycle term was missing from the layout's constraints.
+     - medium
+     - The term stands in the interface constraints, which every mode and
+       the layout read.
+     - ``constraints/interface.sdc``
+   * - Z4
+     - The setup and hold agreement ran the wrong netlists in a window that
+       saturates.
+     - medium
+     - Not run: the whole netlist did not finish (N-4).
+     - signoff/pending
+   * - Z5
+     - The port-1 deck precharged port 1's bit lines, which the tie-off never
+       does.
+     - medium
+     - The deck waits 100 ns after the pulse and reads the bit lines at the
+       write (0 V and 0.84 V at ss).
+     - runs/sram_characterization_1_4.rst
+   * - Z6
+     - The rise-edge arc's rise table caught the next read.
+     - low
+     - A rise counts only before the fall; none occurred, so the table
+       repeats the fall.
+     - runs/sram_characterization_1_4.rst
+   * - Z7
+     - The scan check still reads the kit's typical view.
+     - low
+     - Kept: it reads the macro's pin functions only, which the kit's view
+       gives.
+     - ``make scan-shift``
+   * - X1
+     - Clock skew alone cannot close the 80 MHz read inside the ff hold
+       window.
+     - high
+     - The read-data flops stand at the ``dout0`` pins, which spares the
+       buffers behind the slow edge, the block asks for 48/52 duty, and the
+       skew is three delay cells behind the read gate with the macro clock
+       advanced.
+     - runs/signoff_1_4.rst
+   * - X2
+     - Port 1's gate far from ``clk1`` breaks the clock slew limit.
+     - high
+     - The clock stage stands each port-1 gate beside its ``clk1`` pin and
+       types the net as a clock.
+     - ``make check-clocks``
+   * - X3
+     - A delay before the read gate turns its enable into a hold race.
+     - medium
+     - The chain stands after the gate.
+     - the hold items at ff
+   * - X4
+     - A layout-only read window would hide the 100 MHz miss.
+     - medium
+     - The layout is closed to the 80 MHz grade, and the 100 MHz grade's
+       read miss is on the pending list with its figure.
+     - signoff/pending
+   * - X5
+     - Reset asserting just before a rise can cut a narrow pulse on
+       ``clk1``.
+     - low
+     - Accepted: the full pulses that follow during reset load ``csb1``
+       again; the specification states it.
+     - doc/specification.rst
+

@@ -698,23 +698,18 @@ engines and on the sustained workload a field macro is selected in about
 while the clock stands, and the read-data flop takes it only after a read.
 In ``shift`` mode ``scan_en`` opens the gate.
 
-The macro's typical view charges 9.6 pJ on each clock edge, whatever the
-chip select, so sign-off credits the gate with about 13.5 mW. A simulation
-of the macro's own port-0 control and input flops on the kit's netlist, in
-deselected cycles with the typical models, gave about 5.4 pJ a cycle with
-0.2 pF of clock wire, which puts the saving nearer 3.8 mW. Both figures are
-estimates, since the macro has only a typical view, and the IR-drop
-analysis still takes the 5 mW a macro that the specification sets.
-
-After a read, ``dout0`` holds only until the macro's next clock rise, and
-the view has no arc for that change. The read-data flop of a read that is
-followed at once by another access takes ``dout0`` at that same edge, so
-its clock must not arrive later than ``clk0`` by more than the macro's
-delay from the rise to a change at ``dout0``. The clock stage sets
-``clk0`` near the mean arrival of the wrapper's registers, and
-``make check-clocks`` reports the offset of each SRAM clock pin from its
-port registers. The macro's delay from the rise is not characterized, so
-this margin is not checked.
+The clock stage feeds each macro's gate from a tree net whose arrival comes
+0.7 ns (at ss, on the placement estimate) before the mean of its wrapper's
+registers. The macro's inputs must hold for up to 0.39 ns after the ``clk0``
+rise at ss, and the advance keeps those paths clear of hold cells at the
+crowded pin edges. The wrapper's port 1 is clocked by a gate of its own that
+passes the clock only while the core is in reset, so that port 1's flops load
+``csb1`` high. Left at their power-up state they could hold a port-1 word
+line on, which slowed that row's read by 0.17 ns at ss and its write three
+times at ff (runs/sram_characterization_1_4.rst). Reset asserting just before
+a rise can cut a narrow pulse on ``clk1``; the full pulses that follow while
+reset is held load the flops again. The clock stage stands this gate beside
+the ``clk1`` pin and types its net as a clock.
 
 .. list-table:: Clock tree at ss_100C_1v60, routed (release 1.3, commit 56173c0; arrival midway between early and late, on the flow's final extraction)
    :header-rows: 1
@@ -786,6 +781,57 @@ Every stage built to the 80 MHz rule was at or over 7.6 ns: timed with the
 arithmetic family (the record of that run lists them by family). The
 arithmetic is therefore built of shallow structures (section "Arithmetic
 structures"), whose depth grows with the logarithm of the width.
+
+SRAM read timing
+~~~~~~~~~~~~~~~~
+
+The macro takes its address at the ``clk0`` rise, precharges in the high
+phase, and reads in the low phase: ``dout0`` settles t_fd after the fall and
+holds until t_min after the next rise. The measured figures
+(runs/sram_characterization_1_4.rst) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - t_fd after the fall
+     - t_min after the next rise
+     - Minimum high phase
+   * - ss_100C_1v60
+     - 6.35 to 6.56 ns
+     - 3.46 ns
+     - 2.0 ns
+   * - tt_025C_1v80
+     - 3.76 to 3.92 ns
+     - 1.81 ns
+     -
+   * - ff_n40C_1v95
+     - 2.67 to 2.81 ns
+     - 1.29 ns
+     -
+
+The read therefore has the low phase less its uncertainty, not the period:
+at 80 MHz 6.25 ns, less 0.375 ns of uncertainty and 0.25 ns for the duty
+cycle (the block needs 48/52 or better at ``clk``, and the constraints time
+paths from a fall to a rise at the worse phase), is 5.6 ns, while t_fd alone
+takes 6.4 ns at ss. The read-data flops take the difference from the hold
+window. They stand at the ``dout0`` pins, and their clock runs through three
+delay cells behind their gate (about 2.3 ns at ss and 0.9 ns at ff); with the
+macro clock's advance the read has about 2.6 ns more at ss. At ff the window
+is t_min (1.29 ns, less 5% derate) plus the flop's negative hold, less the
+50 ps of uncertainty, and the skew of about 1.2 ns stays inside it. The
+paths that the read-data flops launch had more than 4 ns at 80 MHz and give
+up the skew.
+
+At 100 MHz the low phase is 5.0 ns less 0.575 ns, and no skew inside the ff
+window closes a 6.4 ns read: the 100 MHz grade misses at the SRAM reads and
+is on the pending list. The layout is closed to the 80 MHz grade.
+
+The macro's measured energy at tt is 39.3 pJ a read, 42.6 pJ a write and
+8.3 pJ a deselected cycle that is clocked. The wrapper's gate clocks the
+macro only in cycles that access it. Sign-off takes these figures from the
+views; the IR-drop analysis keeps the 5 mW (6.25 mW) a macro that the
+specification sets.
 
 Clock slew aim
 ~~~~~~~~~~~~~~
@@ -918,7 +964,9 @@ integration picks it by its clock and that grade's constraints.
 
 Each grade's functional SDC sets ``core_period``, ``dilation_delay`` and
 ``crossing_bound`` and sources the shared functional constraints; the
-shift SDC is one for both grades. The layout is closed to the 100 MHz
-bounds, which hold the 80 MHz ones. Block rate (16 cycles) and field
+shift SDC is one for both grades. Up to release 1.3 the layout was closed
+to the 100 MHz bounds; from release 1.4, timed on the measured SRAM views,
+it is closed to the 80 MHz grade, since the macro's read does not fit the
+100 MHz low phase (section "SRAM read timing"). Block rate (16 cycles) and field
 latency (60 cycles) are cycle counts and the same in both grades: 0.6 us of
 latency at 100 MHz, far inside the upsampler's 160 us.

@@ -51,3 +51,10 @@ signoff_1_3_80mhz,2026-12-25,56173c0,make signoff --record (whole run; extracted
 signoff_1_3_100mhz,2026-12-25,56173c0,make signoff --record (whole run; extracted by sign-off),0.314,0.00,0.088,126,0,52965,562581
 release_1_3_80mhz,2026-12-25,d838a12,make signoff --release from a clean checkout (80 MHz run),1.260,0.00,0.088,126,0,52965,562581
 release_1_3_100mhz,2026-12-25,d838a12,make signoff --release from a clean checkout (100 MHz run),0.314,0.00,0.088,126,0,52965,562581
+timing_1_3_layout_measured_views,2026-12-26,1a5dd35 (views) on release 1.3's layout,signoff --only timing (80 MHz),-4.213,-780.8,-0.146,126,0,52965,562581
+read_attempt_1a,2026-12-26,ba7c415 with the flow uncommitted,detailed route (failed),-0.866,-49.54,-0.072,2299,10600,55070,565007
+read_attempt_1b,2026-12-26,ba7c415 with the flow uncommitted,ECO round 2 (stopped),-1.512,-141.86,0.074,626,0,,
+read_attempt_1c,2026-12-26,ba7c415 with the flow uncommitted,global route (stopped),-0.776,-70.58,0.022,1680,,,
+read_attempt_2a,2026-12-26,ba7c415 with the flow uncommitted,global route (stopped),-0.506,-12.02,0.100,622,,,
+read_attempt_2b,2026-12-26,ba7c415 with the flow uncommitted,ECO round 3 (extraction refused 1671 shorts),-0.362,-19.05,0.065,543,0,,
+read_attempt_3,2026-12-26,ba7c415 with the flow uncommitted,ECO (10 rounds),-0.453,-5.33,0.077,362,0,,
