@@ -7,7 +7,7 @@ set eco_dir [file join $build_dir eco]
 
 # The kinds of change that a round makes, in the order it makes them. An undone round is tried
 # again without each kind that it made, in this order.
-set change_kinds {tap_split tap_copy clock_repair design_repair hold_repair setup_repair}
+set change_kinds {tap_split tap_copy clock_repair design_repair hold_repair read_window setup_repair}
 
 # Read a file of key and value lines
 proc read_pairs {path} {

@@ -30,10 +30,33 @@ global_placement -timing_driven -routability_driven -routability_max_density $pl
 # rounds without mending any of them.
 set block [ord::get_db_block]
 set moved 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} {
-        continue
+
+# A buffer or inverter chain that an earlier repair put between dout0 and its flop drives nothing once
+# the flop takes its data from the new buffer: take it away, from its far end back to dout0
+proc drop_unloaded_chain {inst} {
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+        return 0
     }
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [set net [$term getNet]] ne "NULL"} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    drop_unloaded_chain [$load getInst]
+                }
+            }
+            if {[llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]] ||
+                [llength [$net getBTerms]]} {
+                return 0
+            }
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    return 1
+}
+set dropped 0
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]
+foreach inst $srams {
     set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]-1]
     foreach term [$inst getITerms] {
         set pin [[$term getMTerm] getName]
@@ -55,13 +78,21 @@ foreach inst [$block getInsts] {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         $flop setLocation $x $y
+        foreach load [lmap load [$read_net getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}] {
+            if {$load ne $buffer} {
+                incr dropped [drop_unloaded_chain $load]
+            }
+        }
+        if {[llength [$read_net getITerms]] != 2} {
+            error "place: [$inst getName]/$pin drives more than its read-data flop's buffer"
+        }
         $read_net setDoNotTouch 1
         $buffered setDoNotTouch 1
         incr moved
     }
 }
 global_connect
-puts "place: $moved read-data flops stand at their dout0 pins behind a buffer each"
+puts "place: $moved read-data flops stand at their dout0 pins behind a buffer each, $dropped cells of earlier chains taken away"
 
 # Give every tied pin its own tie cell next to it
 repair_tie_fanout -separation 4 $tie_cell/LO

@@ -72,3 +72,59 @@ proc split_clock_gates {clock_net_name gate_pattern keep_pattern max_sinks max_e
     puts "gates: [llength $gates] clock gates on $clock_net_name, $copies copies added for groups of at most $max_sinks registers within $max_extent um"
     return $copies
 }
+
+# Worst setup and hold slack at the data pin that each buffer drives, over both corners
+proc buffer_load_slacks {buffers} {
+    lmap buffer $buffers {
+        set pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/X]] -filter "direction == input"]
+        list [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}] \
+            [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
+    }
+}
+
+# Give each SRAM read buffer the master, of those listed, with the most setup slack among those that
+# keep the hold margin, or the most hold slack where none does. Every master is timed on every buffer
+# at once, since each buffer drives only its own flop. A buffer keeps its master unless another gains
+# more than 10 ps, so that rounds on unchanged wires do not swap it to and fro.
+proc size_read_buffers {masters hold_margin} {
+    set buffers [get_cells -quiet *_read_buffer*]
+    if {![llength $buffers]} {
+        error "size_read_buffers: no SRAM read buffer"
+    }
+    foreach buffer $buffers {
+        unset_dont_touch $buffer
+    }
+    set current [lmap buffer $buffers {get_property [get_lib_cells -of_objects $buffer] name}]
+    foreach master $masters {
+        foreach buffer $buffers {
+            replace_cell $buffer $master
+        }
+        set slacks($master) [buffer_load_slacks $buffers]
+    }
+    set index 0
+    set counts [dict create]
+    foreach buffer $buffers now $current {
+        set best ""
+        foreach master $masters {
+            lassign [lindex $slacks($master) $index] setup hold
+            set score [expr {$hold >= $hold_margin ? [list 1 $setup] : [list 0 $hold]}]
+            if {$best eq "" || [lindex $score 0] > [lindex $best_score 0] ||
+                ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])} {
+                set best $master
+                set best_score $score
+            }
+        }
+        if {$now in $masters && $now ne $best} {
+            lassign [lindex $slacks($now) $index] setup hold
+            set score [expr {$hold >= $hold_margin ? [list 1 $setup] : [list 0 $hold]}]
+            if {[lindex $score 0] == [lindex $best_score 0] && [lindex $best_score 1] - [lindex $score 1] <= 0.010} {
+                set best $now
+            }
+        }
+        replace_cell $buffer $best
+        set_dont_touch $buffer
+        dict incr counts $best
+        incr index
+    }
+    puts "size_read_buffers: [join [lmap {master count} $counts {string cat "$count $master"}] {, }]"
+}

@@ -31,7 +31,16 @@ change hold_repair {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
+# Size each SRAM read's buffer to its window. The read fills the low phase at ss and dout0 changes
+# soon after the next rise at ff, so the one buffer between dout0 and its flop must be slow enough
+# for hold at ff and fast enough for setup at ss; the hold repair above, which sees only hold, had
+# made most of them delay cells. The buffers are then left to no other repair.
+change read_window {
+    size_read_buffers $read_buffer_choices $hold_margin
+}
+
 # Mend any setup path that the hold repair breaks
 change setup_repair {
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells
 }
+

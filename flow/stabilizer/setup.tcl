@@ -122,6 +122,12 @@ set clock_max_skew 0.25
 set sram_clock_gate_delay 0.35
 set sram_clock_advance 0.7
 set read_data_buffer sky130_fd_sc_hd__buf_2
+# Masters that the ECO may give each read buffer, from the buffers to the delay cells
+set read_buffer_choices {
+    sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlygate4sd1_1
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
+}
 set sram_read_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
