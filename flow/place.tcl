@@ -25,7 +25,9 @@ global_placement -timing_driven -routability_driven -routability_max_density $pl
 
 # Stand each SRAM's read-data flops beside its dout0 pins, each behind one buffer at the pin. The read
 # fills most of the low phase, and dout0 falls with a slow edge (1.3 ns at ss even unloaded), which a
-# short net to one buffer keeps near the slew limit. Both nets are left to no repair: on these paths
+# short net to one buffer keeps near the slew limit. Each buffer takes the free spot nearest its pin
+# before legalization and is fixed there, with room for the widest master that the ECO may give it:
+# left to the legalizer, buffers in crowded rows landed 25 to 47 um away, and dout0 fell in 2.2 ns. Both nets are left to no repair: on these paths
 # the repairs strung buffers along dout0 and, in the ECO, took setup from -0.6 to -2.1 ns in three
 # rounds without mending any of them.
 set block [ord::get_db_block]
@@ -56,7 +58,11 @@ proc drop_unloaded_chain {inst} {
 }
 set dropped 0
 set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]
+set read_buffer_width [tcl::mathfunc::max {*}[lmap master $read_buffer_choices {[[ord::get_db] findMaster $master] getWidth}]]
+set spot_reach [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
+set halo_units [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
 foreach inst $srams {
+    set keepouts [keepouts_near $inst $halo_units $spot_reach]
     set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]-1]
     foreach term [$inst getITerms] {
         set pin [[$term getMTerm] getName]
@@ -75,9 +81,11 @@ foreach inst $srams {
         [$flop findITerm D] connect $buffered
         [$buffer findITerm A] connect $read_net
         [$buffer findITerm X] connect $buffered
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        $flop setLocation $x $y
+        lassign [pin_spot $x $y $read_buffer_width keepouts $spot_reach] spot_x spot_y orient
+        $buffer setOrient $orient
+        $buffer setLocation $spot_x $spot_y
+        $buffer setPlacementStatus FIRM
+        $flop setLocation $spot_x $spot_y
         foreach load [lmap load [$read_net getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}] {
             if {$load ne $buffer} {
                 incr dropped [drop_unloaded_chain $load]
@@ -99,7 +107,7 @@ repair_tie_fanout -separation 4 $tie_cell/LO
 repair_tie_fanout -separation 4 $tie_cell/HI
 
 # Stitch the scan chains by location
-stitch_by_clock $scan_plan $scan_enable_port $scan_out_gate $synchronizer_first_stage $scan_band
+stitch_by_clock $scan_plan $scan_enable_port $scan_out_gate $synchronizer_first_stage $scan_band $scan_skewed_flops
 
 # Give each group of gated registers its own copy of their clock gate
 split_clock_gates $clock_port $clock_gate_pattern $clock_gate_keep $clock_gate_group_size $clock_gate_group_extent

@@ -128,3 +128,74 @@ proc size_read_buffers {masters hold_margin} {
     }
     puts "size_read_buffers: [join [lmap {master count} $counts {string cat "$count $master"}] {, }]"
 }
+
+# Fixed cells' and the macro's keep-out boxes near a macro, in database units, for pin_spot
+proc keepouts_near {macro halo reach} {
+    set block [ord::get_db_block]
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} {
+            continue
+        }
+        set b [$inst getBBox]
+        if {[$b xMax] <= $x0 || [$b xMin] >= $x1 || [$b yMax] <= $y0 || [$b yMin] >= $y1} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [list [expr {[$b xMin] - $halo}] [expr {[$b yMin] - $halo}] [expr {[$b xMax] + $halo}] [expr {[$b yMax] + $halo}]]
+        } else {
+            lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+        }
+    }
+    return $boxes
+}
+
+# The legal spot nearest a pin for a cell of the given width, on a row and its site grid, clear of the
+# keep-out boxes; the box it takes is added to them. Returns x, y and the row's orientation.
+proc pin_spot {pin_x pin_y width keepouts_name reach} {
+    upvar 1 $keepouts_name keepouts
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set rb [$row getBBox]
+        if {[$rb yMax] < $pin_y - $reach || [$rb yMin] > $pin_y + $reach} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        lassign [$row getOrigin] row_x row_y
+        set blocked [lmap b $keepouts {expr {[lindex $b 1] < [$rb yMax] && [lindex $b 3] > [$rb yMin] ? $b : [continue]}}]
+        set dy [expr {abs(($row_y + [$rb yMax]) / 2 - $pin_y)}]
+        set centre [expr {$row_x + round(($pin_x - $width / 2 - $row_x) / double($site)) * $site}]
+        for {set step 0} {$step * $site <= $reach} {incr step} {
+            foreach x [list [expr {$centre + $step * $site}] [expr {$centre - $step * $site}]] {
+                if {$x < [$rb xMin] || $x + $width > [$rb xMax]} {
+                    continue
+                }
+                set cost [expr {abs($x + $width / 2 - $pin_x) + $dy}]
+                if {$best ne "" && $cost >= [lindex $best 0]} {
+                    continue
+                }
+                set clear 1
+                foreach b $blocked {
+                    if {[lindex $b 0] < $x + $width && [lindex $b 2] > $x} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} {
+                    set best [list $cost $x $row_y [$row getOrient] [$rb yMax]]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "pin_spot: no free spot within [expr {$reach / 1000.0}] um of ($pin_x, $pin_y)"
+    }
+    lassign $best - x y orient top
+    lappend keepouts [list $x $y [expr {$x + $width}] $top]
+    list $x $y $orient
+}

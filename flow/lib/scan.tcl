@@ -95,21 +95,36 @@ proc order_by_location {insts band} {
     return $order
 }
 
-# Swap a synchronizer's first stage at the end of a chain with the nearest flop before it that is none
-proc keep_off_end {order first_stage_pattern} {
+# Swap a flop that may not end a chain (a synchronizer's first stage, or one named by a pattern) with the
+# nearest flop before it that may
+proc keep_off_end {order patterns} {
     set last [expr {[llength $order] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-        if {![string match $first_stage_pattern [[lindex $order $index] getName]]} {
+        if {![matches_any [[lindex $order $index] getName] $patterns]} {
             break
         }
     }
     if {$index < 0} {
-        error "scan: a chain holds only first synchronizer stages"
+        error "scan: every flop of a chain is one that may not end it"
     }
     set end [lindex $order $last]
     lset order $last [lindex $order $index]
     lset order $index $end
     return $order
+}
+
+# The same at the chain's start
+proc keep_off_start {order patterns} {
+    lreverse [keep_off_end [lreverse $order] $patterns]
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Remove a net that nothing reads, with the tie or buffers that drive it
@@ -173,7 +188,7 @@ proc stitch_chain {order in_port out_port enable_port gate_master} {
 }
 
 # Split the flops of each clock into its chains by location and stitch them
-proc stitch_by_clock {plan enable_port gate_master first_stage_pattern band} {
+proc stitch_by_clock {plan enable_port gate_master first_stage_pattern band {skewed_patterns {}}} {
     set block [ord::get_db_block]
     set stitched 0
     foreach {clock chains} $plan {
@@ -191,7 +206,9 @@ proc stitch_by_clock {plan enable_port gate_master first_stage_pattern band} {
         for {set part 0} {$part < $count} {incr part} {
             set first [expr {$part * [llength $flops] / $count}]
             set last [expr {($part + 1) * [llength $flops] / $count - 1}]
-            set order [keep_off_end [order_by_location [lrange $flops $first $last] $band] $first_stage_pattern]
+            set order [order_by_location [lrange $flops $first $last] $band]
+            set order [keep_off_start $order $skewed_patterns]
+            set order [keep_off_end $order [concat [list $first_stage_pattern] $skewed_patterns]]
             set chain [lindex $chains $part]
             stitch_chain $order "scan_in\[$chain\]" "scan_out\[$chain\]" $enable_port $gate_master
             incr stitched [llength $order]

@@ -69,6 +69,10 @@ set scan_band 20.0
 
 # No chain may end on a synchronizer's first stage
 set synchronizer_first_stage {*.stage1*}
+# Flops clocked on purpose far from the others, which may neither start nor end a chain, since the
+# flops at scan_in and scan_out are port registers and must sit within the port skew: the SRAM
+# read-data flops, clocked up to 2.5 ns late behind their delay cells
+set scan_skewed_flops {*.read_data\[*}
 
 # Macro keep-outs
 set macro_halo 5.0
