@@ -629,7 +629,7 @@ def simulate(work, netlist_path, chains, shifts):
         if not path.is_file():
             raise CheckError(f"missing input {path}")
     file_list = work / "files.f"
-    file_list.write_text("\n".join(["+define+FUNCTIONAL", "+define+UNIT_DELAY=", "+define+SRAM_SCAN_SHIFT"] + [str(path) for path in sources]) + "\n")
+    file_list.write_text("\n".join(["+define+FUNCTIONAL", "+define+UNIT_DELAY="] + [str(path) for path in sources]) + "\n")
 
     plusargs = [f"+shifts={shifts}"]
     for index, chain in enumerate(chains):

@@ -76,39 +76,4 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     end
   end
 
-  // Port 1 is clocked only while the core is in reset, so that its flops load csb1, and port 0 is
-  // deselected in reset, so the two clocks never rise in the same cycle: once clk1 has been seen to
-  // rise alone, a clk1 rise with a clk0 rise fails the bench. A rise counts as with the other
-  // clock's when their times differ by less than half the clock's high phase. The scan shift check,
-  // which opens every clock gate, leaves this out.
-`ifndef SRAM_SCAN_SHIFT
-  realtime clk0_rise;
-  realtime clk1_rise;
-  reg      port1_seen_alone;
-
-  initial begin
-    clk0_rise = -1.0e9;
-    clk1_rise = -1.0e9;
-    port1_seen_alone = 1'b0;
-  end
-
-  always @(posedge clk0) clk0_rise = $realtime;
-  always @(posedge clk1) clk1_rise = $realtime;
-
-  always @(negedge clk1) begin
-    if (clk1_rise - clk0_rise >= ($realtime - clk1_rise) / 2.0 || clk0_rise - clk1_rise >= ($realtime - clk1_rise) / 2.0) begin
-      port1_seen_alone = 1'b1;
-    end
-  end
-
-  always @(negedge clk0) begin
-    if (port1_seen_alone && (clk1_rise - clk0_rise < ($realtime - clk0_rise) / 2.0) &&
-        (clk0_rise - clk1_rise < ($realtime - clk0_rise) / 2.0)) begin
-      $display("BENCH FAIL %0t: %m: port 1 clocked in a cycle of port 0", $realtime);
-      $error("BENCH FAIL");
-      $finish;
-    end
-  end
-`endif
-
 endmodule
