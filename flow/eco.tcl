@@ -24,8 +24,8 @@ apply_placement_padding 0
 apply_route_adjustments
 puts "eco: round $round loaded"
 
-# Extract the routed wires, maximum RC for the slow corner and minimum for the fast one
-foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+# Extract the routed wires, maximum RC for the slow corner, nominal for the typical and minimum for the fast one
+foreach {corner spef_corner} $corner_extraction {
     extract_parasitics -ext_model_file [dict get $extraction_rules $spef_corner]
     set spef_file [file join $eco_dir round${round}_$spef_corner.spef]
     write_spef $spef_file
@@ -176,7 +176,7 @@ if {[llength $detours]} {
 }
 
 # Measure the layout that the stage hands on, and stop if it misses a margin or a limit
-foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+foreach {corner spef_corner} $corner_extraction {
     extract_parasitics -ext_model_file [dict get $extraction_rules $spef_corner]
     set spef_file [file join $eco_dir final_$spef_corner.spef]
     write_spef $spef_file

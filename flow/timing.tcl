@@ -17,7 +17,7 @@ read_constraints_strictly [file join $flow_root constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 
 # Read the extracted wires of each corner
-foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+foreach {corner spef_corner} $corner_extraction {
     read_spef -corner $corner [file join $final_dir ${design_top}_$spef_corner.spef]
 }
 

@@ -24,11 +24,16 @@ set extraction_rules [dict create \
     tt_025C_1v80 [file join $rc_rules_dir rules.openrcx.sky130A.nom.calibre] \
     ff_n40C_1v95 [file join $rc_rules_dir rules.openrcx.sky130A.min.calibre]]
 
-# Setup is timed at the slow corner, hold at both
-set corners {slow fast}
+# Setup is timed at the slow corner, hold at all three: the SRAM reads' hold window is narrowest at
+# the typical corner, where the macro's change after the rise has grown less than the read flops'
+# delayed clock (one read missed hold by 16 ps at tt while meeting it at ff)
+set corners {slow typical fast}
 set corner_libs [dict create \
     slow [list [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib] [dict get $sram_libs ss_100C_1v60]] \
+    typical [list [file join $cell_lib_dir sky130_fd_sc_hd__tt_025C_1v80.lib] [dict get $sram_libs tt_025C_1v80]] \
     fast [list [file join $cell_lib_dir sky130_fd_sc_hd__ff_n40C_1v95.lib] [dict get $sram_libs ff_n40C_1v95]]]
+# The extraction corner of each timing corner
+set corner_extraction {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 
 # Cells
 set site unithd
@@ -72,7 +77,8 @@ set synchronizer_first_stage {*.stage1*}
 # Flops clocked on purpose far from the others, which may neither start nor end a chain, since the
 # flops at scan_in and scan_out are port registers and must sit within the port skew: the SRAM
 # read-data flops, clocked up to 2.5 ns late behind their delay cells
-set scan_skewed_flops {*.read_data\[*}
+# (the database keeps the brackets of their names escaped)
+set scan_skewed_flops {u_field*.read_data* u_strip*.read_data*}
 
 # Macro keep-outs
 set macro_halo 5.0
