@@ -914,8 +914,8 @@ Release 1.4 changes
 -------------------
 
 The ECO's undo rule, the constraint and flow changes for the measured views,
-the port-1 clock and the read's clock skew went to two fresh reviewers, who
-had the requirements, the plan and the changes only (Z1 to Z7, then X1 to
+the port-1 clock and the read's clock skew went to two fresh review passes,
+which had the requirements, the plan and the changes only (Z1 to Z7, then X1 to
 X5).
 
 .. list-table::
@@ -1010,3 +1010,74 @@ X5).
        again; the specification states it.
      - doc/specification.rst
 
+
+Found in the release 1.4 layout's reports
+-----------------------------------------
+
+Reading the flow's timing reports of the layout at commit 376bfa1 and its
+successors, and the first whole sign-off on the measured views (run A of
+runs/signoff_1_4.rst), showed five more failing cases (L1 to L5). Each figure is the
+flow's own timing of the final layout at ss (setup) and ff (hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The timing-driven placement had put buffer and inverter chains
+       between ``dout0`` and its flop before the flow moved each flop behind
+       its own buffer; reconnecting the flop left the chains on ``dout0``
+       driving nothing, with 20 to 30 fF of wire, and ``dout0`` then fell in
+       up to 2.69 ns at ss.
+     - high
+     - The placement stage takes such a chain away once the flop is moved,
+       and stops if ``dout0`` drives anything else (281 cells removed at
+       commit 8887f76). Slew and load violations fell from 249 to 71.
+     - the placement log; the slew items of the timing run
+   * - L2
+     - The hold repair had made most read buffers delay cells
+       (``dlygate4sd3_1``, 1.79 ns at ss), which cost the read its setup:
+       -0.319 ns at 80 MHz with hold at +0.101 ns.
+     - high
+     - The ECO gives each read buffer, one by one, the master with the most
+       setup slack at ss among those that keep the hold margin at ff (from
+       ``buf_2`` to ``dlygate4sd3_1``), and leaves it to no other repair:
+       setup +0.115 ns, hold +0.100 ns in the flow at commit 8887f76.
+     - the ECO log (``read_window``)
+   * - L3
+     - The clock repair copies the port-1 gates every round, since one
+       ``sdlclkp_4`` cannot drive ``clk1`` under 200 ps and a copy does not
+       split a single load; a round whose clock repair moved the read
+       flops' clock broke setup and was undone, leaving clock nets over the
+       limit.
+     - medium
+     - Not fixed in this release: the port-1 gate needs a clock buffer
+       after it, and the read flops' clock chain should be kept from the
+       clock repair. Both are on the pending list with the figures of the
+       sign-off run.
+     - signoff/pending
+   * - L4
+     - A scan chain ended on a read-data flop, which the read's delay cells
+       clock 2.5 ns after the others; the flop at ``scan_out`` is a port
+       register, and the shift mode's port skew read 2.524 ns against
+       1.5 ns (run A).
+     - high
+     - The chains' stitching keeps the read-data flops off both ends of
+       every chain, as it keeps synchronizers' first stages off the end
+       (commit 7ee99ad).
+     - the sign-off's ``clocks`` group in shift
+   * - L5
+     - Two mutants of the port-1 gate's enable survived run A's control
+       draw (94, stuck at 1; 109, the reset stuck in ``!rst_n``): port 1
+       clocked every cycle changes no data, so the bench did not see it.
+     - medium
+     - The SRAM model fails the bench when ``clk1`` rises in a cycle of
+       port 0 once it has been seen to rise alone (commit 9d5c0ee): the
+       design passes 16 of 16 bench items, and with the enable stuck at 1
+       in every wrapper the bench fails 12 of 12.
+     - ``tb/models``; the sign-off's ``bench`` and ``mutants`` groups

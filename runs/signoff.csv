@@ -1,33 +1,33 @@
 name,figure,value
 stabilizer,bench_block_cycles,16
 stabilizer,bench_field_latency_cycles,60
-stabilizer,cell_area_um2,562581
+stabilizer,cell_area_um2,550647
 stabilizer,core_area_um2,2.87872e+06
 stabilizer,die_area_um2,3.01745e+06
 stabilizer,die_aspect,1.5
-stabilizer,excepted_endpoints,1574
+stabilizer,excepted_endpoints,1678
 stabilizer,exceptions,11
-stabilizer,hold_slack_ns,0.088302
+stabilizer,hold_slack_ns,0.087559
 stabilizer,max_delays_ns,12.5
 stabilizer,period_ns,12.5
-stabilizer,power_mw,108.217
-stabilizer,setup_slack_ns,1.26012
-stabilizer,synth_cells,41659
-stabilizer,timed_endpoints,42499
-stabilizer,wire_length_um,3.12862e+06
+stabilizer,power_mw,108.924
+stabilizer,setup_slack_ns,0.087271
+stabilizer,synth_cells,41270
+stabilizer,timed_endpoints,42565
+stabilizer,wire_length_um,3.3487e+06
 stabilizer_100mhz,bench_block_cycles,16
 stabilizer_100mhz,bench_field_latency_cycles,60
-stabilizer_100mhz,cell_area_um2,562581
+stabilizer_100mhz,cell_area_um2,550647
 stabilizer_100mhz,core_area_um2,2.87872e+06
 stabilizer_100mhz,die_area_um2,3.01745e+06
 stabilizer_100mhz,die_aspect,1.5
-stabilizer_100mhz,excepted_endpoints,1574
+stabilizer_100mhz,excepted_endpoints,1678
 stabilizer_100mhz,exceptions,11
-stabilizer_100mhz,hold_slack_ns,0.088302
+stabilizer_100mhz,hold_slack_ns,0.087559
 stabilizer_100mhz,max_delays_ns,22.5
 stabilizer_100mhz,period_ns,10
-stabilizer_100mhz,power_mw,135.18
-stabilizer_100mhz,setup_slack_ns,0.313881
-stabilizer_100mhz,synth_cells,41659
-stabilizer_100mhz,timed_endpoints,42499
-stabilizer_100mhz,wire_length_um,3.12862e+06
+stabilizer_100mhz,power_mw,135.817
+stabilizer_100mhz,setup_slack_ns,-1.11273
+stabilizer_100mhz,synth_cells,41270
+stabilizer_100mhz,timed_endpoints,42565
+stabilizer_100mhz,wire_length_um,3.3487e+06

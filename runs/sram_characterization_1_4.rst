@@ -293,6 +293,11 @@ port-0 control and flops alone).
      - the ss figure, 5.56 ns
      - 0.528 mW
 
+After the views were built, the ff searches ended: the high phase passes at
+1.0 ns and fails at 0.8 ns; the low phase's deck failed its own check (the
+reads after a wide phase came back wrong at ff), so it gave no figure. The
+views keep the ss bounds at ff for both phases.
+
 The pulse widths are the least width that passed in a search of four
 points, so each is high by up to the search's step (0.4 ns for the high
 phase, 0.6 ns for the low phase at tt, 0.18 ns at ss). Every stage of the

@@ -62,3 +62,31 @@ the ``sram_access_shortened`` fault), the check fails:
 
 The same run shows the unplanted ss figures within the tolerance: t_min
 within 1.0%, and setup and hold within 3 ps.
+
+The clean run
+-------------
+
+``make sram-view-check`` on the committed views (sram/measured.json of
+commit 1a5dd35, run of 2026-12-26, 1,331 s) passed 17 of 18 items and failed
+one: at tt_025C_1v80 the simulated hold of ``din0`` falling is 0.2822 ns,
+2.7 ps above the view's 0.2795 ns, where the check allows 2 ps. The view is
+optimistic there by 0.7 ps beyond the tolerance; block hold is signed off at
+ff_n40C_1v95, where both ``din0`` hold items pass (0.1533 and 0.2171 ns
+simulated against 0.1524 and 0.2198 ns in the view). The miss stays on the
+pending list (``sram_view_check``) rather than widening the tolerance.
+
+.. code-block:: text
+
+   view-check: pass ss_100C_1v60/t_fd: view 6.4095 ns, simulated 6.4266 ns, allowed 0.3213 ns
+   view-check: pass ss_100C_1v60/t_min: view 3.7681 ns, simulated 3.8072 ns, allowed 0.1904 ns
+   view-check: pass tt_025C_1v80/t_fd: view 3.8024 ns, simulated 3.8340 ns, allowed 0.1917 ns
+   view-check: pass tt_025C_1v80/t_min: view 1.9306 ns, simulated 1.9353 ns, allowed 0.0968 ns
+   view-check: FAIL tt_025C_1v80/din0_hold_fall: view 0.2795 ns, simulated 0.2822 ns
+   view-check: pass ff_n40C_1v95/t_fd: view 2.7089 ns, simulated 2.7180 ns, allowed 0.1359 ns
+   view-check: pass ff_n40C_1v95/t_min: view 1.3411 ns, simulated 1.3404 ns, allowed 0.0670 ns
+   view-check: pass ff_n40C_1v95/din0_hold_rise: view 0.1524 ns, simulated 0.1533 ns
+   view-check: pass ff_n40C_1v95/din0_hold_fall: view 0.2198 ns, simulated 0.2171 ns
+   view-check: 17 passed, 1 failed
+
+(Excerpt: the other nine items, ``din0`` setup at each corner and hold at ss
+and tt rising, passed within 3 ps.)

@@ -10,133 +10,126 @@ the upsampler while writing it back as the next field's reference. The
 block is one flat hard macro on sky130hd at 80 MHz or 100 MHz, with ten SAD engines
 and ten 256x32 SRAMs (eight for the field, two for the strip of old rows).
 
-This is release 1.3 of the block, handed to chip integration with the
+This is release 1.4 of the block, in progress, for chip integration with the
 views in `views/` and the notes in `doc/integration.rst`. One RTL, one
-layout and one set of views are signed off in two speed grades of the same
-die: **80 MHz**, the product's, and **100 MHz**. Release 1.3 rebuilds the
-clock tree and the route of release 1.2 on the same die, with the same
-function, rate and latency: each engine group decodes its own register copy
-of the slot cycle, every clock gate has a copy for each group of its
-registers, the upper clock nets route on met3 and met4, the ECO mends every
-clock net to the 200 ps clock-path limit that the constraints now set, and
-the global-route overflow fell from 614 to 126 tracks.
+layout and one set of views serve two speed grades of the same die:
+**80 MHz**, the product's, and **100 MHz**. Release 1.4 times every path at
+the ten SRAM macros on views that the project measured with ngspice on the
+kit's netlist at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+(`runs/sram_characterization_1_4.rst`), in place of the kit's single
+typical estimate, and rebuilds the layout for them.
+
+**Neither grade is signed off yet on the measured views.** The last whole
+sign-off (run A, commit 5bf56bf) gave SIGNOFF FAIL at 80 MHz on two groups
+that later commits address (`dout0` slew and the shift mode's port skew),
+and at 100 MHz, where the SRAM read cannot fit: the macro's measured read
+takes 6.4 ns at ss after the clock's fall, against a 5 ns low phase. The
+layout of commit e8aa779 is being signed off; this file gives run A's
+figures until that run lands.
 
 ![Routed layout of the stabilizer](doc/images/stabilizer.png)
 
+(Picture: the layout of commit 40e57a5.)
+
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_ARGS=--record` on commit 56173c0,
-which builds the layout once and signs it off at both grades
-(`runs/signoff_1_3.rst`, `runs/signoff.csv`), from the bench's sustained
-workload in those runs, and from the project's own checks and records named
-in the table (`runs/clock_route_1_3.rst`). Release 1.3 is commit d838a12,
-which builds the same layout byte for byte; its release run from a clean
-checkout compared every recorded figure and found them equal
-(`runs/release_1_3.rst`).
+Figures from `make signoff SIGNOFF_ARGS=--record` on commit 5bf56bf (run A
+of `runs/signoff_1_4.rst`, `runs/signoff.csv`); release 1.3's in brackets,
+on the kit's typical SRAM view.
 
 | Target | 80 MHz grade (`signoff/stabilizer.toml`) | 100 MHz grade (`signoff/stabilizer_100mhz.toml`) |
 |---|---|---|
-| Whole sign-off, release run from a clean checkout of d838a12 | **SIGNOFF PASS**, 32 passed (faults 8 of 8, record 18 of 18, rebuilt 4 of 4); the record run had failed `rebuilt` on views written before the last ECO reroute, since rebuilt | **SIGNOFF PASS**, 30 passed (record 18 of 18) |
-| Setup at ss, hold at ff (375 ps setup and 50 ps hold uncertainty, 5% OCV) | +1.260 ns (target at least +0.20), +0.088 ns (target at least +0.07) | +0.314 ns (target no worse than release 1.2's +0.274), +0.088 ns |
-| Power on the workload | 108.2 mW (target at most 113; release 1.2 104.2): clock network 17.6, sequential 18.2, combinational 20.5, SRAMs 52.0 | 135.2 mW: clock network 22.0, sequential 22.7, combinational 25.6, SRAMs 64.9 |
-| Static IR drop, at most 3% a rail | 0.51% | 0.64% |
-| Clock-path slew limit of 200 ps in every mode's constraints | `make check-clocks` passes at every corner in `func` and `shift`: worst 195 ps at ss, none over | passes at every corner in `func_100mhz`; the same tree |
-| Port budgets | dilation 8.1 ns, upsampler 5.6 ns, register and scan 20 ns: met | dilation 6.5 ns, upsampler 5.6 ns: met |
-| Block rate, field latency | 16 cycles a block, 60 cycles | the same |
+| Whole sign-off | **SIGNOFF FAIL**, 29 passed; failed `electrical` (70 `dout0` pins over the 1.5 ns slew limit, worst 2.125 ns) and `clocks` (shift-mode port skew 2.524 ns, a read-data flop at a chain's end) | **SIGNOFF FAIL**, 26 passed; failed `slack`, `electrical`, `clocks` |
+| Setup at ss (375 ps setup uncertainty, 625 ps from a fall to a rise for the 48/52 duty) | +0.087 ns, an SRAM read (target at least +0.20: **missed**) [+1.260] | -1.113 ns: all 320 reads and 144 core paths (to -0.872 ns) [+0.314] |
+| Hold at ff | +0.088 ns [+0.088] | the same |
+| SRAM clock low phase against the measured minimum | met | -0.604 ns at ss (4.8 ns against 5.56 ns) |
+| Power on the workload (SRAMs from the measured views) | 108.9 mW (target at most 113): clock network 18.1, sequential 19.0, combinational 19.4, SRAMs 52.4 [108.2] | 135.8 mW |
+| Static IR drop, at most 3% a rail | 0.52% | |
+| Cells, cell area | 41,270 synthesized, 550,647 um2 [41,659, 562,581] | the same |
 
-Clock and route against release 1.2 (`runs/clock_route_1_3.rst`; clock figures by the project's clock check at ss, midpoint arrivals, on the flow's final extraction):
+Later commits, whose whole sign-off has not finished: 7ee99ad fixes each
+read buffer beside its `dout0` pin (run B: `electrical` 13 of 13, no pin
+over the limit); e8aa779 repairs hold at the typical corner too (run B: one
+read missed hold by 16 ps at tt) and keeps the read-data flops off the scan
+chains' ends (run B: port skew 2.697 ns, since the first attempt matched no
+flop).
 
-| Figure | Release 1.2 | Target | Release 1.3 |
-|---|---|---|---|
-| Global-route overflow (route reserve met1 0.20, met2 0.10) | 614 tracks on 472 edges | at most 194, aiming at none | **126 tracks on 116 edges** |
-| Clock nets over 200 ps at ss | 112 (worst 521 ps) | none | **none (worst 195 ps)** |
-| Register spread of `clk` at ss | 640 ps | at most 300 ps | 521 ps, **missed** |
-| Insertion of `clk` at ss | 3.26 to 3.90 ns | no deeper than 3.90 ns | 2.85 to 3.37 ns |
-| Port registers (sign-off's port skew) | 0.291 ns | within the sign-off rule | 0.218 ns |
-| Undrated launch-minus-capture offset of the families within 0.6 ns at 100 MHz | blend band -0.27 ns, minimum select -0.20 ns | no worse | +0.27 ns and +0.20 ns, **missed** (the grade still gains 40 ps) |
-| Cell area | 553,552 um2 | growth explained | 562,581 um2 (+9,029, the clock's gate and buffer copies) |
-| Buffers and inverters | 16,958 of 53,082 | reported | 16,102 of 52,965 |
-| Hold delay cells on `dil_*` port nets | 6 (99 in all) | reported | 1 (22 in all) |
+Shared by both grades: the 3:2 die of 2,127.48 x 1,418.32 um with ten
+macros at their places, all 163 signal pins at release 1.1's shapes,
+signals on met1 to met4, DRC and LVS clean in run A, coverage 100% of lines
+and 99.3% of branches, mutants 2 of 2 groups in run A (control draw 90%:
+two port-1 gate mutants survive, see Open).
 
-Shared by both grades, unchanged from release 1.2: the 3:2 die of
-2,127.48 x 1,418.32 um with ten macros at their places, all 163 signal pins
-at release 1.1's shapes (`make check-floorplan`, `make check-pin-plan`),
-signals on met1 to met4, ten engines, DRC and LVS clean. Synthesis gives
-41,659 cells (41,412 in release 1.2; 15 are the slot-cycle copies) against
-about 38,000 planned (ceiling 76,000). Coverage is 100% of lines and 99.3%
-of branches; mutants 30 of 30 and 20 of 20 in whole runs (96.7% and 100% by
-the locked bench alone). `make equivalence` proves the placed netlist equal
-to the RTL and `make equivalence-previous` to release 1.2's RTL, both with
-the clock-gate copies merged back into their gates after a check of their
-inputs; the sign-off's `equiv` and `rtl` checks compare the routed netlist,
-copies included.
+## SRAM measurements
 
-SRAM paths and SRAM power are estimates, because the macro has only a
-typical timing view (review finding K1 puts the SRAM clock gates' saving
-near 3.8 mW by a SPICE run, against 13.5 mW by the view).
+The kit's netlist of the 256 x 32 macro was simulated with ngspice at the
+three corners, with the layout's wire load (extracted with Magic) added
+(`runs/sram_characterization_1_4.rst`); `sram/measured.json` holds the
+results and `sram/liberty.py` writes the three views into the build.
+
+| Figure | ss_100C_1v60 | tt_025C_1v80 | ff_n40C_1v95 | Kit's view |
+|---|---|---|---|---|
+| `clk0` fall to `dout0` | 6.35 to 6.56 ns | 3.76 to 3.92 ns | 2.67 to 2.81 ns | 0.34 to 0.48 ns |
+| `dout0` change after the next rise (least) | 3.46 ns | 1.81 ns | 1.29 ns | none |
+| `din0` setup, hold at the rise | -0.36, +0.31 ns | -0.26, +0.21 ns | -0.20, +0.15 ns | 0.103 ns |
+| Minimum high, low phase | 2.0, 5.56 ns | 1.5, 3.3 ns | 2.0, 5.56 ns (the ss bounds) | |
+| Read, write energy (pJ a cycle) | 30.4, 32.7 | 39.3, 42.6 | 47.7, 53.2 | 19.2 |
+| Leakage | 0.050 mW | 0.109 mW | 0.528 mW | |
+
+`make sram-view-check` compares each view with a fresh simulation at one
+point a corner: 17 of 18 items pass; the tt hold of `din0` falling is 2.7 ps
+above the view, against 2 ps allowed (`runs/sram_models_1_4.rst`). The
+planted fault that shortens the ss access by 30% fails it. The sign-off's
+own SRAM model checks cannot finish on this netlist (below).
 
 ## Status
 
-Release 1.3 is commit d838a12. From a clean checkout of it, `make signoff
-SIGNOFF_ARGS=--release` gave SIGNOFF PASS at both grades (80 MHz: 32
-passed, faults 8 of 8, record 18 of 18, rebuilt views 4 of 4; 100 MHz: 30
-passed, record 18 of 18) with the own checks 6 of 6, and `make handoff`
-rebuilt views equal to those in `views/` (`runs/release_1_3.rst`). Later
-commits change records and documents, and one shares repeated flow
-commands in procedures with the same layout byte for byte (d9c0257).
+Release 1.3 is commit d838a12, signed off at both grades on the kit's SRAM
+view (`runs/release_1_3.rst`). Release 1.4 is not released.
 
-Closed in release 1.3:
+Closed in release 1.4 so far:
 
-- The clock measured stage by stage on one basis, release 1.2's first
-  (`runs/clock_stages_1_2.rst`): the tree as built already had 514 ps of
-  spread and 257 nets over 200 ps; the later stages added about 130 ps,
-  most of it the ECO's stronger drivers.
-- The clock-path slew limit of 200 ps in the constraints of every mode,
-  with the planted fault `clock_slew_limit` lowering it in place, and every
-  pin of both trees under it at every corner and mode on the final layout.
-- Global-route overflow of 126 tracks, from 614, after the nets across the
-  band were counted by source (`runs/crossing_count_1_2.rst`) and the
-  shared slot-cycle decode was replaced by a register copy for each engine
-  group (RTL change, same stage and cycle, checked by an assertion, the
-  bench, the sign-off's `rtl` check and `make equivalence-previous`).
-- Insertion 2.85 to 3.37 ns, port registers within 0.218 ns, no port path
-  through a hold delay cell, 100 MHz setup +0.314 ns.
-- The ECO's rounds recorded; one detour it could not size away is routed
-  again after them.
-- Review findings W-1 to W-5, T-1 to T-5 and Y1 to Y10 of the fresh review
-  of the changes (`doc/design_review.rst`).
+- The SRAM macro measured at the three sign-off corners and its views
+  built from the measurements, with the SRAM steps' tools in
+  `tools/README.rst` and a view check that its planted fault fails.
+- Synthesis, the equivalence check, the layout and the sign-off read the
+  measured views; the 10% SRAM derate and the SRAM pin exceptions are gone.
+- Port 1 of each macro is clocked during reset (RTL: a port-1 clock gate),
+  since with `clk1` held its flops can leave a word line on and slow that
+  row's reads (measured: 4.29 against 1.49 ns at ff).
+- The read path: the read-data flops stand behind one buffer at each
+  `dout0` pin, their clock is delayed by three delay cells behind the read
+  gate and the macro clock is fed 0.7 ns early; the ECO sizes each read
+  buffer to the read's setup and hold window; the block asks for a 48/52
+  clock duty (`doc/integration.rst`). The sign-off's 80 MHz setup went from -4.213 ns (release
+  1.3's layout on the measured views, `--only timing`) to +0.087 ns (run
+  A); the flow's own timing of the layout of commit 40e57a5 reads +0.219 ns.
+- Review findings M-1 to M-3, N-1 to N-5, Z1 to Z7, X1 to X5 and L1 to L5
+  (`doc/design_review.rst`).
 
-Open, each in `signoff/pending` with its figures and cause:
+Open, each in `signoff/pending` where it is a sign-off item:
 
-- Register spread of `clk` is 521 ps at ss against the 300 ps target: the
-  tree builder balances the branches behind the gate copies against the
-  free registers on its placement estimate only, each tap's subtree has
-  its own depth, and the ECO's slew repair adds about 100 ps. Trials that
-  gave every register the same depth below its tap failed the global route.
-- The blend band and minimum select families now launch after they capture
-  (review T-1's bar of offsets no worse than release 1.2's is missed), though
-  the 100 MHz grade closes with more margin than release 1.2.
-- Cell area is 562,581 um2 against release 1.1's 505,000 um2 aim; release
-  1.3 added 9,029 um2 of clock gate and buffer copies.
-- Carried: the hand-off views leave out the exceptions on inner pins and
-  rest on the SRAM's typical view; the DRC deck's density rules are not
-  checked; the read-data flop's hold against the SRAM output's change after
-  the next clock is not characterized (review K5, and Y6 for the gate
-  copies of the read-data flops).
-- Weaknesses: the locked bench never makes two entries of the final
-  comparison tie on cost, which the tie-break bench covers in the whole runs
-  but not at a release (29 of 30 mutants there). The planted clock-slew
-  fault fails every pin of the functional mode at once, so a clock check
-  that skipped a kind of pin, or the shift mode, would still catch it (Y9).
-  The ECO's rounds do not converge to zero by themselves; the last clock
-  nets end at 190 to 195 ps against the 200 ps limit. No formal proof of
-  the slot-cycle copies' invariant was written; the assertion and the
-  equivalence checks stand in (Y2). The fault was run in the release run on
-  the release commit, which carries the limit unchanged from the commit
-  that added it (19a4260), not on that commit itself: the fault's check
-  needs a final layout, which that commit's flow does not build.
+- The 100 MHz grade: the read (6.4 ns at ss after the fall) does not fit
+  the 5 ns low phase, the macro's measured minimum low phase (5.56 ns) is
+  over it, and the layout is now repaired to the 80 MHz period.
+- The sign-off's `sram_256x32` logic and arc checks cannot finish on the
+  macro's 144,000-device netlist (`tool:` rows); `sram/view_check.py`
+  stands in at one point a corner, and fails one tt hold item by 0.7 ps.
+  The reduced netlist that the characterization uses was never compared
+  with the whole one, since no whole-netlist read finished.
+- The port-1 gates cannot drive `clk1` under the 200 ps clock-path limit
+  (324 to 349 ps, and the ECO's clock repair copies them every round), and
+  one read delay cell's net is at 227 ps: the project's clock check fails
+  on 16 pins of 6 nets at ss in run A (the sign-off's own clock-slew item,
+  on register clock pins, passes).
+- Two mutants of the port-1 gate's enable survive the bench (port 1
+  clocked every cycle changes no data); a check in the SRAM model caught
+  them but the model is a locked file, so it was taken back.
+- Carried from release 1.3: register spread, cell area against release
+  1.1's aim, the views' inner-pin exceptions, DRC density rules.
 
-Release 1.2 builds from commit 7239904 (`runs/release_1_2.rst`), release
+Release 1.3 builds from commit d838a12 (`runs/release_1_3.rst`), release
+1.2 from commit 7239904 (`runs/release_1_2.rst`), release
 1.1 from commit cff2fe8 (`runs/release_1_1.rst`) and release 1.0 from
 commit ebd487f (`runs/release_1_0.rst`).
 
@@ -159,6 +152,9 @@ handoff` writes the views alone, with one functional SDC for each grade.
 endpoints by stage family, `make clock-stages` measures the clock after
 every layout stage, `make clock-nets` lists the clock nets by kind and
 slew, and `make crossing-count` counts the nets across the band by source.
+`make sram-wire-load`, `make sram-characterize` (about 90 minutes on 12
+cores) and `make sram-view-check` rebuild the SRAM measurements and check
+the views against fresh simulations.
 
 The project needs the `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
