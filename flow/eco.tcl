@@ -14,6 +14,7 @@ set left_out $::env(ECO_LEAVE_OUT)
 set eco_dir [file join $build_dir eco]
 
 # Open the database as the round starts, with the constraints counted from the built tree
+set corners $eco_corners
 read_corner_libraries
 read_db [file join $eco_dir round$round.odb]
 set ::clock_tree_built 1
@@ -25,7 +26,7 @@ apply_route_adjustments
 puts "eco: round $round loaded"
 
 # Extract the routed wires, maximum RC for the slow corner, nominal for the typical and minimum for the fast one
-foreach {corner spef_corner} $corner_extraction {
+foreach {corner spef_corner} $eco_corner_extraction {
     extract_parasitics -ext_model_file [dict get $extraction_rules $spef_corner]
     set spef_file [file join $eco_dir round${round}_$spef_corner.spef]
     write_spef $spef_file
@@ -176,7 +177,7 @@ if {[llength $detours]} {
 }
 
 # Measure the layout that the stage hands on, and stop if it misses a margin or a limit
-foreach {corner spef_corner} $corner_extraction {
+foreach {corner spef_corner} $eco_corner_extraction {
     extract_parasitics -ext_model_file [dict get $extraction_rules $spef_corner]
     set spef_file [file join $eco_dir final_$spef_corner.spef]
     write_spef $spef_file

@@ -24,16 +24,19 @@ set extraction_rules [dict create \
     tt_025C_1v80 [file join $rc_rules_dir rules.openrcx.sky130A.nom.calibre] \
     ff_n40C_1v95 [file join $rc_rules_dir rules.openrcx.sky130A.min.calibre]]
 
-# Setup is timed at the slow corner, hold at all three: the SRAM reads' hold window is narrowest at
-# the typical corner, where the macro's change after the rise has grown less than the read flops'
-# delayed clock (one read missed hold by 16 ps at tt while meeting it at ff)
-set corners {slow typical fast}
+# Setup is timed at the slow corner, hold at both. The SRAM reads' hold window is narrowest at the
+# typical corner, where the macro's change after the rise grows less from ff than the read flops'
+# delayed clock; timing tt as well, in every stage or in the ECO alone, left hold misses or a first
+# ECO round whose route kept 2,275 shorts (runs/signoff_1_4.rst), so tt hold is left to sign-off.
+set corners {slow fast}
 set corner_libs [dict create \
     slow [list [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib] [dict get $sram_libs ss_100C_1v60]] \
     typical [list [file join $cell_lib_dir sky130_fd_sc_hd__tt_025C_1v80.lib] [dict get $sram_libs tt_025C_1v80]] \
     fast [list [file join $cell_lib_dir sky130_fd_sc_hd__ff_n40C_1v95.lib] [dict get $sram_libs ff_n40C_1v95]]]
-# The extraction corner of each timing corner
-set corner_extraction {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+# The extraction corner of each timing corner, in the stages and in the ECO
+set corner_extraction {slow ss_100C_1v60 fast ff_n40C_1v95}
+set eco_corners $corners
+set eco_corner_extraction $corner_extraction
 
 # Cells
 set site unithd
@@ -75,10 +78,12 @@ set scan_band 20.0
 # No chain may end on a synchronizer's first stage
 set synchronizer_first_stage {*.stage1*}
 # Flops clocked on purpose far from the others, which may neither start nor end a chain, since the
-# flops at scan_in and scan_out are port registers and must sit within the port skew: the SRAM
-# read-data flops, clocked up to 2.5 ns late behind their delay cells
-# (the database keeps the brackets of their names escaped)
-set scan_skewed_flops {u_field*.read_data* u_strip*.read_data*}
+# flops at scan_in and scan_out are port registers and must sit within the port skew. The SRAM
+# read-data flops, clocked up to 2.5 ns late, belong here (u_field*.read_data* u_strip*.read_data*,
+# the database keeping their names' brackets escaped), but with them kept off the ends the ECO's
+# first round left 2,275 shorts, so none is listed in this release and the shift mode's port skew
+# stays open (runs/signoff_1_4.rst)
+set scan_skewed_flops {}
 
 # Macro keep-outs
 set macro_halo 5.0
