@@ -999,7 +999,7 @@ X5).
    * - X4
      - A layout-only read window would hide the 100 MHz miss.
      - medium
-     - The layout is closed to the 80 MHz grade, and the 100 MHz grade's
+     - The layout is repaired to the 80 MHz period, and the 100 MHz grade's
        read miss is on the pending list with its figure.
      - signoff/pending
    * - X5
@@ -1067,17 +1067,30 @@ flow's own timing of the final layout at ss (setup) and ff (hold).
        register, and the shift mode's port skew read 2.524 ns against
        1.5 ns (run A).
      - high
-     - The chains' stitching keeps the read-data flops off both ends of
-       every chain, as it keeps synchronizers' first stages off the end
-       (commit 7ee99ad).
-     - the sign-off's ``clocks`` group in shift
+     - Not fixed. The stitching that keeps the read-data flops off both
+       ends of every chain is written (commit 7ee99ad, with the names'
+       escaped brackets matched in e8aa779), but with it the ECO's first
+       round left a route with 2,332 shorts, so commit 862c9f7 lists no
+       flop for it; the port skew stays open (2.697 ns in run F).
+     - signoff/pending
    * - L5
      - Two mutants of the port-1 gate's enable survived run A's control
        draw (94, stuck at 1; 109, the reset stuck in ``!rst_n``): port 1
        clocked every cycle changes no data, so the bench did not see it.
      - medium
-     - The SRAM model fails the bench when ``clk1`` rises in a cycle of
-       port 0 once it has been seen to rise alone (commit 9d5c0ee): the
-       design passes 16 of 16 bench items, and with the enable stuck at 1
-       in every wrapper the bench fails 12 of 12.
-     - ``tb/models``; the sign-off's ``bench`` and ``mutants`` groups
+     - Not fixed. A check in the SRAM model that failed the bench when
+       ``clk1`` rose in a cycle of port 0 (commit 9d5c0ee) passed 16 of 16
+       bench items on the design and failed 12 of 12 with the enable stuck
+       at 1 in every wrapper, but the model is a locked file and the lock
+       check failed, so commit 2350cf9 takes it back. The survivors stay
+       listed.
+     - README (Open)
+   * - L6
+     - One read misses hold at tt by 16 ps (run F), though it meets hold at
+       ss and ff: the macro's change after the rise grows less from ff to
+       tt than the read flops' clock, delayed behind the macro's.
+     - high
+     - Not fixed. Timing hold at tt in every stage left a miss that the
+       slowest read buffer could not mend, and in the ECO alone a first
+       round whose route kept 2,275 shorts (attempts C and D).
+     - signoff/pending

@@ -825,7 +825,7 @@ up the skew.
 
 At 100 MHz the low phase is 5.0 ns less 0.575 ns, and no skew inside the ff
 window closes a 6.4 ns read: the 100 MHz grade misses at the SRAM reads and
-is on the pending list. The layout is closed to the 80 MHz grade.
+is on the pending list. The layout is repaired to the 80 MHz period.
 
 The macro's measured energy at tt is 39.3 pJ a read, 42.6 pJ a write and
 8.3 pJ a deselected cycle that is clocked. The wrapper's gate clocks the
@@ -966,7 +966,7 @@ Each grade's functional SDC sets ``core_period``, ``dilation_delay`` and
 ``crossing_bound`` and sources the shared functional constraints; the
 shift SDC is one for both grades. Up to release 1.3 the layout was closed
 to the 100 MHz bounds; from release 1.4, timed on the measured SRAM views,
-it is closed to the 80 MHz grade, since the macro's read does not fit the
+it is repaired to the 80 MHz period, since the macro's read does not fit the
 100 MHz low phase (section "SRAM read timing"). Block rate (16 cycles) and field
 latency (60 cycles) are cycle counts and the same in both grades: 0.6 us of
 latency at 100 MHz, far inside the upsampler's 160 us.

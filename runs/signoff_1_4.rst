@@ -93,5 +93,127 @@ of them failed:
 * ``bench`` 16 of 16, ``mutants`` 2 of 2, ``sdc``, ``constrained`` and
   ``exceptions`` passed.
 
-Commit e8aa779 times hold at the typical corner in every stage of the flow
-and matches the read-data flops by their escaped names.
+Attempts after run B
+--------------------
+
+Three layouts were built after run B, each with the read-data flops kept
+off the chains' ends by their escaped names; none reached sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - C (commit e8aa779)
+     - Hold timed at tt in every stage of the flow
+     - The ECO's round 2 broke setup (+0.234 to -0.014 ns) through its
+       clock repair and was undone, so the clock repair was left out of
+       every later round: 96 clock nets over the limit, and hold at tt
+       stuck at -0.043 ns on ``u_field2.read_data[2]``, whose read buffer
+       was already the slowest choice (``dlygate4sd3_1``, 0.62 ns at tt)
+       against a capture clock 2.5 ns after the macro's. Stopped at round 9.
+   * - D
+     - Hold timed at tt in the ECO alone
+     - The ECO's first round (hold -0.235 ns, 226 limit violations) left a
+       route with 2,275 shorts; extraction refused it and the stage stopped.
+   * - E (a scratch clone, 6 threads)
+     - Neither: the flow of run B with the chain ends alone
+     - The same: 2,332 shorts after the first round (hold -0.113 ns, 226
+       limit violations, against 91 in run B).
+
+Since the chain-end change alone turned run B's first ECO round into one
+that the route could not finish, commit 862c9f7 takes both changes out of
+the flow, which builds run B's layout again. The shift mode's port skew and
+the tt hold of the reads stay open.
+
+ECO rounds of the final layout
+------------------------------
+
+The ECO log of ``make final THREADS=8`` on commit 862c9f7 (the layout of
+run B and run F); limits are slew, load and fanout violations on the flow's
+extraction, slow clocks the clock nets over 0.19 ns at ss:
+
+::
+
+   eco: round  limits  slow clocks  setup ns  TNS ns  hold ns  changes
+   eco:     1      91          233     0.529    0.00   -0.121  tap_split 135, clock_repair 229, design_repair 755, hold_repair 114, read_window 320, setup_repair 337
+   eco:     2       8          113     0.177    0.00    0.064  tap_copy 22, clock_repair 110, design_repair 371, hold_repair 79, read_window 127
+   eco:     3      12           57     0.210    0.00    0.078  clock_repair 57, design_repair 191, hold_repair 57, read_window 105
+   eco:     4       1           34     0.046    0.00    0.029  clock_repair 34, design_repair 100, hold_repair 38, read_window 37
+   eco:     5       4           17     0.192    0.00    0.037  clock_repair 17, design_repair 52, hold_repair 7, read_window 14
+   eco:     6       0           17     0.176    0.00    0.038  clock_repair 17, design_repair 24, hold_repair 3, read_window 2
+   eco:     7       0           15     0.176    0.00    0.038  clock_repair 15, design_repair 24, read_window 9
+   eco:     8       0           13     0.132    0.00    0.053  read_window 3 (undone, cause clock_repair)
+   eco:     9       0           13     0.219    0.00    0.054  read_window 1
+   eco:    10       0           13     0.219    0.00    0.054  read_window 1
+   eco:    11       0           13     0.219    0.00    0.054  final reroute and checks
+
+The stage handed on 0 limit violations, 11 clock nets over 0.20 ns, setup
++0.219 ns and hold +0.054 ns in the flow's timing (ss and ff), with 0 router
+and 0 antenna violations. Global routing had reported 1,785 tracks of
+overflow on 1,239 edges (126 in release 1.3): the read buffers fixed at the
+pins and their flops crowd the macros' channels; the detailed route is
+clean.
+
+Run F: commit 862c9f7
+---------------------
+
+The whole run on the final flow, which builds run B's layout again (the
+``rebuilt`` group found the hand-off views equal to those committed at
+40e57a5).
+
+80 MHz: SIGNOFF FAIL, 29 groups passed (among them faults 1 of 1, rebuilt
+4 of 4, ``electrical`` 13 of 13, DRC, LVS, bench 16 of 16, mutants,
+equivalence, gate simulation, power and IR drop); ``slack`` and ``clocks``
+failed:
+
+.. code-block:: text
+
+   FAIL  slack        37 of 39 items passed, 107 s
+           fail hold/func/tt_025C_1v80: -0.016236 ns (at least 0), u_field2.u_macro/dout0[15] to u_field2.read_data[15]$_DFF_P_/D; 1 of 20735 endpoints miss, by 0.01624 ns in all
+           fail hold/shift/tt_025C_1v80: -0.016236 ns (at least 0), u_field2.u_macro/dout0[15] to u_field2.read_data[15]$_DFF_P_/D; 1 of 20705 endpoints miss, by 0.01624 ns in all
+   FAIL  clocks       14 of 16 items passed, 187 s
+           fail port_skew/shift/ss_100C_1v60/clk: 2.6974 ns (at most 1.5), u_field5.read_data[4]$_DFF_P_/CLK at 5.998, mean 3.3; 4 of 120 port registers over
+           fail port_skew/shift/tt_025C_1v80/clk: 1.5428 ns (at most 1.5), u_field5.read_data[4]$_DFF_P_/CLK at 3.397, mean 1.855; 1 of 120 port registers over
+   SIGNOFF FAIL stabilizer (not signed off): 29 passed; failed: slack, clocks; not applicable: frozen, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (80 MHz)
+     - Run F
+     - Worst path
+   * - Setup at ss
+     - +0.190 ns
+     - ``u_field2.u_macro`` (``clk0`` fall) to ``u_field2.read_data[24]``;
+       next ``read_data[30]`` +0.220 ns
+   * - Hold at ff
+     - +0.056 ns
+     - ``u_field2.u_macro`` to ``u_field2.read_data[15]``; next
+       ``read_data[8]`` +0.068 ns
+   * - Hold at tt
+     - -0.016 ns
+     - the same read; next ``read_data[8]`` +0.004 ns
+   * - Hold at ss
+     - +0.417 ns
+     -
+   * - Shift setup at ss
+     - +1.997 ns
+     -
+   * - Power on the workload
+     - 109.6 mW: clock network 18.3, sequential 19.1, combinational 19.8,
+       SRAMs 52.4, leakage 1.1
+     -
+   * - Static IR drop
+     - 0.52% (VGND), 0.47% (VPWR)
+     -
+   * - Clock (sign-off's figures)
+     - latency 3.30 ns, register clock slew at tt 112 ps
+     -
+   * - Cells
+     - 41,270 synthesized, 51,636 placed, 554,846 um2
+     -
+
+Every hold miss and the narrowest hold slacks are SRAM reads of
+``u_field2``, whose read flops' clock comes latest relative to its macro's.
