@@ -217,3 +217,15 @@ failed:
 
 Every hold miss and the narrowest hold slacks are SRAM reads of
 ``u_field2``, whose read flops' clock comes latest relative to its macro's.
+
+100 MHz in run F: SIGNOFF FAIL, 27 groups passed; ``slack`` open (its
+misses on the pending list: setup -1.273 ns, 147 core paths down to that
+and all 320 reads down to -1.010 ns; ``clk0`` low phase -0.587 ns at ss and
+-0.595 ns at ff; the tt hold miss), ``clocks`` failed on the same port
+skew. Power 136.6 mW, IR drop 0.65%. The project's own checks passed 5 of
+6: ``check-clocks`` failed with 34 pins of 11 clock nets over 200 ps at ss
+(worst 493 ps at ``u_field0.u_macro/clk1``).
+
+After run F the pending list names the 80 MHz misses too, so a run of the
+same commit would read SIGNOFF FAIL only on ``clocks`` for the 100 MHz
+grade's shift port skew unless its row matches; that run was not made.

@@ -19,46 +19,42 @@ kit's netlist at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 (`runs/sram_characterization_1_4.rst`), in place of the kit's single
 typical estimate, and rebuilds the layout for them.
 
-**Neither grade is signed off yet on the measured views.** The last whole
-sign-off (run A, commit 5bf56bf) gave SIGNOFF FAIL at 80 MHz on two groups
-that later commits address (`dout0` slew and the shift mode's port skew),
-and at 100 MHz, where the SRAM read cannot fit: the macro's measured read
-takes 6.4 ns at ss after the clock's fall, against a 5 ns low phase. The
-layout of commit e8aa779 is being signed off; this file gives run A's
-figures until that run lands.
+**Neither grade is signed off on the measured views.** The last whole
+sign-off (run F, commit 862c9f7) gives SIGNOFF FAIL at 80 MHz on two
+items only: one SRAM read misses hold at tt by 16 ps, and a scan chain ends
+on a read-data flop, whose deliberate 2.5 ns of clock delay breaks the
+shift mode's port skew. The 100 MHz grade cannot close with this macro:
+its measured read takes 6.4 ns at ss after the clock's fall, against a
+4.8 ns low phase.
 
 ![Routed layout of the stabilizer](doc/images/stabilizer.png)
 
-(Picture: the layout of commit 40e57a5.)
+(Picture: the layout of commits 40e57a5 and 862c9f7, which build it alike.)
 
 ## Targets and results
 
-Figures from `make signoff SIGNOFF_ARGS=--record` on commit 5bf56bf (run A
-of `runs/signoff_1_4.rst`, `runs/signoff.csv`); release 1.3's in brackets,
-on the kit's typical SRAM view.
+Figures from `make signoff SIGNOFF_ARGS=--record THREADS=8` on commit
+862c9f7 (run F of `runs/signoff_1_4.rst`, `runs/signoff.csv`); release
+1.3's in brackets, timed on the kit's typical SRAM view.
 
 | Target | 80 MHz grade (`signoff/stabilizer.toml`) | 100 MHz grade (`signoff/stabilizer_100mhz.toml`) |
 |---|---|---|
-| Whole sign-off | **SIGNOFF FAIL**, 29 passed; failed `electrical` (70 `dout0` pins over the 1.5 ns slew limit, worst 2.125 ns) and `clocks` (shift-mode port skew 2.524 ns, a read-data flop at a chain's end) | **SIGNOFF FAIL**, 26 passed; failed `slack`, `electrical`, `clocks` |
-| Setup at ss (375 ps setup uncertainty, 625 ps from a fall to a rise for the 48/52 duty) | +0.087 ns, an SRAM read (target at least +0.20: **missed**) [+1.260] | -1.113 ns: all 320 reads and 144 core paths (to -0.872 ns) [+0.314] |
-| Hold at ff | +0.088 ns [+0.088] | the same |
-| SRAM clock low phase against the measured minimum | met | -0.604 ns at ss (4.8 ns against 5.56 ns) |
-| Power on the workload (SRAMs from the measured views) | 108.9 mW (target at most 113): clock network 18.1, sequential 19.0, combinational 19.4, SRAMs 52.4 [108.2] | 135.8 mW |
-| Static IR drop, at most 3% a rail | 0.52% | |
-| Cells, cell area | 41,270 synthesized, 550,647 um2 [41,659, 562,581] | the same |
-
-Later commits, whose whole sign-off has not finished: 7ee99ad fixes each
-read buffer beside its `dout0` pin (run B: `electrical` 13 of 13, no pin
-over the limit); e8aa779 repairs hold at the typical corner too (run B: one
-read missed hold by 16 ps at tt) and keeps the read-data flops off the scan
-chains' ends (run B: port skew 2.697 ns, since the first attempt matched no
-flop).
+| Whole sign-off | **SIGNOFF FAIL**, 29 passed (faults 1 of 1, rebuilt 4 of 4, DRC, LVS, bench, mutants, equivalence, power, IR passed); failed `slack` (hold at tt) and `clocks` (port skew in shift) | **SIGNOFF FAIL**, 27 passed; `slack` open (on the pending list), `clocks` failed (the same port skew) |
+| Setup at ss (375 ps setup uncertainty, 625 ps from a fall to a rise for the 48/52 duty) | +0.190 ns, an SRAM read (target at least +0.20: **missed by 10 ps**) [+1.260] | -1.273 ns: 147 core paths (slot cycle to the window) and all 320 reads (to -1.010 ns) [+0.314] |
+| Hold at ff, and at tt | +0.056 ns at ff (target at least +0.07: **missed**) [+0.088]; **-0.016 ns at tt**, `u_field2.u_macro/dout0[15]` to `u_field2.read_data[15]` | the same |
+| Port skew in shift | **2.697 ns** at ss against 1.5 ns: `u_field5.read_data[4]` ends scan chain 1 | the same |
+| `dout0` slew | every pin under the block's 1.5 ns limit (70 over in run A) | the same |
+| SRAM clock low phase against the measured minimum | met | -0.587 ns at every macro `clk0` (4.8 ns against 5.56 ns) |
+| Power on the workload (SRAMs from the measured views) | 109.6 mW (target at most 113): clock network 18.3, sequential 19.1, combinational 19.8, SRAMs 52.4 [108.2] | 136.6 mW |
+| Static IR drop, at most 3% a rail | 0.52% [0.51%] | 0.65% |
+| Cells, cell area | 41,270 synthesized, 51,636 placed, 554,846 um2 [41,659, 52,965, 562,581] | the same |
+| Global-route overflow | 1,785 tracks on 1,239 edges [126]; the detailed route is clean | the same |
 
 Shared by both grades: the 3:2 die of 2,127.48 x 1,418.32 um with ten
 macros at their places, all 163 signal pins at release 1.1's shapes,
-signals on met1 to met4, DRC and LVS clean in run A, coverage 100% of lines
-and 99.3% of branches, mutants 2 of 2 groups in run A (control draw 90%:
-two port-1 gate mutants survive, see Open).
+signals on met1 to met4, DRC and LVS clean, coverage 100% of lines and
+99.3% of branches, mutants 100% and control draw 90% (two port-1 gate
+mutants survive, see Open).
 
 ## SRAM measurements
 
@@ -101,27 +97,44 @@ Closed in release 1.4 so far:
   `dout0` pin, their clock is delayed by three delay cells behind the read
   gate and the macro clock is fed 0.7 ns early; the ECO sizes each read
   buffer to the read's setup and hold window; the block asks for a 48/52
-  clock duty (`doc/integration.rst`). The sign-off's 80 MHz setup went from -4.213 ns (release
-  1.3's layout on the measured views, `--only timing`) to +0.087 ns (run
-  A); the flow's own timing of the layout of commit 40e57a5 reads +0.219 ns.
+  clock duty (`doc/integration.rst`). The sign-off's 80 MHz setup went
+  from -4.213 ns (release 1.3's layout on the measured views, `--only
+  timing`) to +0.087 ns (run A) and +0.190 ns (run F).
+- The `dout0` slew: the chains that placement's repair had left on `dout0`
+  are taken away and each read buffer is fixed on the free spot nearest
+  its pin, so no pin is over the 1.5 ns limit (70 were in run A).
 - Review findings M-1 to M-3, N-1 to N-5, Z1 to Z7, X1 to X5 and L1 to L5
   (`doc/design_review.rst`).
 
-Open, each in `signoff/pending` where it is a sign-off item:
+Open, each in `signoff/pending`:
 
+- 80 MHz: one SRAM read misses hold at tt by 16 ps. The reads' hold window
+  is narrowest at tt, where the macro's change after the rise grows less
+  from ff than the read flops' delayed clock; the flow times hold at ss and
+  ff. Timing tt in the flow too left misses that the slowest read buffer
+  could not mend, or an ECO round whose route kept 2,275 shorts
+  (attempts C to E of `runs/signoff_1_4.rst`).
+- 80 MHz: a scan chain ends on a read-data flop (port skew in shift 2.697 ns
+  against 1.5 ns). The stitching that keeps those flops off the chains'
+  ends is written but left off, since with it the ECO's first round left a
+  route with 2,332 shorts.
+- 80 MHz: setup +0.190 ns and ff hold +0.056 ns, under the requirements'
+  +0.20 and +0.07 ns targets (the locked limits, 0, are met).
 - The 100 MHz grade: the read (6.4 ns at ss after the fall) does not fit
-  the 5 ns low phase, the macro's measured minimum low phase (5.56 ns) is
-  over it, and the layout is now repaired to the 80 MHz period.
+  the 4.8 ns low phase, the macro's measured minimum low phase (5.56 ns) is
+  over it, and the layout is repaired to the 80 MHz period.
 - The sign-off's `sram_256x32` logic and arc checks cannot finish on the
   macro's 144,000-device netlist (`tool:` rows); `sram/view_check.py`
   stands in at one point a corner, and fails one tt hold item by 0.7 ps.
   The reduced netlist that the characterization uses was never compared
   with the whole one, since no whole-netlist read finished.
-- The port-1 gates cannot drive `clk1` under the 200 ps clock-path limit
-  (324 to 349 ps, and the ECO's clock repair copies them every round), and
-  one read delay cell's net is at 227 ps: the project's clock check fails
-  on 16 pins of 6 nets at ss in run A (the sign-off's own clock-slew item,
-  on register clock pins, passes).
+- Clock nets over the 200 ps clock-path limit in the project's clock
+  check (34 pins on 11 nets at ss in run F, worst 493 ps at a `clk1`; own
+  checks 5 of 6): the port-1 gates cannot drive `clk1` under it, and the ECO's clock
+  repair copies them every round; a round's clock repair that broke the
+  read's setup was undone, which left 11 nets over at the end.
+- Global-route overflow rose to 1,785 tracks (126 in release 1.3) with the
+  read buffers fixed at the pins; the detailed route is clean.
 - Two mutants of the port-1 gate's enable survive the bench (port 1
   clocked every cycle changes no data); a check in the SRAM model caught
   them but the model is a locked file, so it was taken back.
