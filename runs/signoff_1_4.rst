@@ -226,6 +226,7 @@ skew. Power 136.6 mW, IR drop 0.65%. The project's own checks passed 5 of
 6: ``check-clocks`` failed with 34 pins of 11 clock nets over 200 ps at ss
 (worst 493 ps at ``u_field0.u_macro/clk1``).
 
-After run F the pending list names the 80 MHz misses too, so a run of the
-same commit would read SIGNOFF FAIL only on ``clocks`` for the 100 MHz
-grade's shift port skew unless its row matches; that run was not made.
+The pending rows for the 80 MHz misses (tt hold, shift port skew) and for
+the 100 MHz grade's port skew were written while run F ran, after each
+configuration had read the list; no run has checked that their keys cover
+those items, so run F's verdicts stand as SIGNOFF FAIL.
