@@ -24,7 +24,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
 BLOCK_FLOW := $(addprefix flow/$(BLOCK)/,setup.tcl outline.tcl floorplan.tcl pins.tcl)
 
-.PHONY: views synth outline freeze-outline floorplan place cts groute route eco final check-floorplan equivalence ci-flow early clean
+.PHONY: views synth outline freeze-outline floorplan place cts groute route eco touchup final check-floorplan equivalence ci-flow early clean
 
 # A stage reruns when the content of its inputs changes: each stamp holds their sum, and is
 # rewritten only when the sum differs.
@@ -131,6 +131,16 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.sum flow/eco_rounds.tcl flow/eco.tcl flow/$(B
 $(BUILD)/eco/eco.odb: $(STAMPS)/eco.sum $(BUILD)/route/route.odb
 	$(call logged,tclsh flow/eco_rounds.tcl $(call layout,flow/eco.tcl),eco)
 
+# Closing ECO on the routed design: the scan chains' ends, port 1's clock gates, the read clocks'
+# delay cells and the reads' windows at all three corners, with only the changed nets routed again
+touchup: $(BUILD)/touchup/touchup.odb
+
+$(STAMPS)/touchup.sum: $(STAMPS)/eco.sum flow/touchup.tcl flow/$(BLOCK)/touchup.tcl
+	$(content_stamp)
+
+$(BUILD)/touchup/touchup.odb: $(STAMPS)/touchup.sum $(BUILD)/eco/eco.odb
+	$(call logged,$(call layout,flow/touchup.tcl),touchup)
+
 # Final database, DEF, netlist, parasitics, supply sources, timing by mode, GDS and picture
 FINAL := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -139,10 +149,10 @@ MODES := func func_100mhz shift
 
 final: $(FINAL)/$(BLOCK).gds $(FINAL)/$(BLOCK).png $(foreach mode,$(MODES),$(FINAL)/$(mode)/reports/timing.rpt)
 
-$(STAMPS)/final.sum: $(STAMPS)/eco.sum flow/final.tcl
+$(STAMPS)/final.sum: $(STAMPS)/touchup.sum flow/final.tcl
 	$(content_stamp)
 
-$(FINAL)/$(BLOCK).odb: $(STAMPS)/final.sum $(BUILD)/eco/eco.odb
+$(FINAL)/$(BLOCK).odb: $(STAMPS)/final.sum $(BUILD)/touchup/touchup.odb
 	$(call logged,$(call layout,flow/final.tcl),final)
 
 $(FINAL)/%/reports/timing.rpt: $(FINAL)/$(BLOCK).odb flow/timing.tcl $(CONSTRAINTS)

@@ -66,33 +66,6 @@ puts $channel "targets_met $targets_met"
 puts $channel "finishing $finishing"
 close $channel
 
-# Take the fill out before changes, and put it back after, the tie cells without their padding
-proc remove_fill {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match FILLER_* [$inst getName]]} {
-            odb::dbInst_destroy $inst
-        }
-    }
-}
-
-proc fill_again {} {
-    global tie_cell fill_cells
-    set_placement_padding -masters $tie_cell -left 0 -right 0
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    set_placement_padding -masters $tie_cell -left 1 -right 1
-}
-
-# Master and place of every cell
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-    }
-    return $states
-}
-
 # Make one kind of change unless the driver left it out, and count the cells that it adds,
 # removes, resizes or moves
 proc change {kind body} {
@@ -200,15 +173,7 @@ if {$limits || $slow_clocks || $setup < 0} {
 }
 
 # Check the result as after the first route
-detailed_route -check_only -output_drc [report_path eco drc_check.rpt]
-set report [open [report_path eco drc_check.rpt] r]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-set antennas [check_antennas -report_file [report_path eco antenna.rpt]]
-puts "eco: $violations router violations, $antennas antenna violations"
-if {$violations || $antennas} {
-    error "eco: the routed design breaks the rules"
-}
+check_routed_rules eco
 check_endpoints
 check_supplies [list $power_net $ground_net]
 save_stage eco

@@ -8,7 +8,7 @@ source [file join $flow_root flow $flow_block setup.tcl]
 set_thread_count $::env(THREADS)
 set start [clock seconds]
 
-load_stage eco
+load_stage touchup
 set final_dir [file join $build_dir final]
 file mkdir $final_dir
 

@@ -21,15 +21,7 @@ global_connect
 check_placement -verbose
 
 # Check the routed design with the router's checker and the antenna rules
-detailed_route -check_only -output_drc [report_path route drc_check.rpt]
-set report [open [report_path route drc_check.rpt] r]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-set antennas [check_antennas -report_file [report_path route antenna.rpt]]
-puts "route: $violations router violations, $antennas antenna violations"
-if {$violations || $antennas} {
-    error "route: the routed design breaks the rules"
-}
+check_routed_rules route
 check_supplies [list $power_net $ground_net]
 
 estimate_parasitics -global_routing

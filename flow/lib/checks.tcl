@@ -141,3 +141,16 @@ proc slow_clock_nets {limit} {
     }
     return $slow
 }
+
+# Check a routed design with the router's checker and the antenna rules, and stop on any violation
+proc check_routed_rules {stage} {
+    detailed_route -check_only -output_drc [report_path $stage drc_check.rpt]
+    set report [open [report_path $stage drc_check.rpt] r]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    set antennas [check_antennas -report_file [report_path $stage antenna.rpt]]
+    puts "$stage: $violations router violations, $antennas antenna violations"
+    if {$violations || $antennas} {
+        error "$stage: the routed design breaks the rules"
+    }
+}

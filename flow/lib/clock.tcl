@@ -188,3 +188,82 @@ proc copy_every_tap {tap_pattern} {
     puts "clock: $copies taps copied"
     detailed_placement
 }
+
+# A clock gate that drives a macro pin at the far side of the macro: its copies, left by the clock
+# repair, are merged back into it, it stands beside the driver of its clock, and a buffer beside it
+# drives the long wire to the pin, so that the weak gate drives no long wire on either side. Returns
+# the nets whose pins changed.
+proc drive_far_clock_pin {pin_term buffer_master} {
+    set block [ord::get_db_block]
+    set net [$pin_term getNet]
+    set gate [net_driver $net]
+    if {$gate eq "NULL" || ![string match *dlclkp* [[$gate getMaster] getName]]} {
+        error "clock: [[$pin_term getInst] getName]/[[$pin_term getMTerm] getName] is not driven by a clock gate"
+    }
+    set original [$block findInst [regsub {(_copy[0-9]+)+$} [$gate getName] {}]]
+    if {$original eq "NULL"} {
+        error "clock: no gate [regsub {(_copy[0-9]+)+$} [$gate getName] {}]"
+    }
+    set gate_net [[$original findITerm GCLK] getNet]
+    set touched [list $gate_net]
+    foreach term [$original getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend touched [$term getNet]
+        }
+    }
+
+    # Merge the copies: their loads go back to the gate
+    set merged 0
+    foreach inst [$block getInsts] {
+        if {$inst eq $original || ![string match "[$original getName]_copy*" [$inst getName]]} {
+            continue
+        }
+        set copy_net [[$inst findITerm GCLK] getNet]
+        foreach term [$copy_net getITerms] {
+            if {[$term isInputSignal]} {
+                $term disconnect
+                $term connect $gate_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $copy_net
+        incr merged
+    }
+
+    # Stand the gate beside its clock's driver
+    set clock_driver [net_driver [[$original findITerm CLK] getNet]]
+    if {$clock_driver eq "NULL"} {
+        error "clock: the clock of [$original getName] has no driving cell"
+    }
+    lassign [$clock_driver getLocation] x y
+    $original setLocation [expr {$x + [[$clock_driver getMaster] getWidth]}] $y
+    $original setPlacementStatus PLACED
+
+    # A buffer beside the gate takes the wire to the pin
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "[$original getName]_drive"]
+    set short_net [odb::dbNet_create $block "[$gate_net getName]_gate"]
+    $short_net setSigType CLOCK
+    [$original findITerm GCLK] disconnect
+    [$original findITerm GCLK] connect $short_net
+    [$buffer findITerm A] connect $short_net
+    [$buffer findITerm X] connect $gate_net
+    $buffer setLocation [expr {$x + [[$clock_driver getMaster] getWidth] + [[$original getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    puts "clock: [$original getName] drives [[$pin_term getInst] getName]/[[$pin_term getMTerm] getName] through [$buffer getName], $merged copies merged"
+    return [lsort -unique $touched]
+}
+
+# Give the delay cells that drive a clock net over the limit the stronger drive of their kind
+proc strengthen_clock_delay_cells {limit steps} {
+    set changed 0
+    foreach entry [slow_clock_nets $limit] {
+        lassign $entry net driver worst
+        if {$driver eq "" || ![dict exists $steps [[$driver getMaster] getName]]} {
+            continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster [dict get $steps [[$driver getMaster] getName]]]
+        incr changed
+    }
+    puts "clock: $changed delay cells on clock nets over [expr {round($limit * 1000)}] ps made stronger"
+    return $changed
+}

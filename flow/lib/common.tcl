@@ -131,3 +131,40 @@ proc report_stage {stage seconds} {
     close $channel
     puts "flow: [join [lmap {key value} $figures {string cat $key = $value}] {, }]"
 }
+
+# The net's driving instance, or NULL where a port drives it
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return NULL
+}
+
+# Take the fill out before changes, and put it back after, the tie cells without their padding
+proc remove_fill {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+proc fill_again {} {
+    global tie_cell fill_cells
+    set_placement_padding -masters $tie_cell -left 0 -right 0
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+}
+
+# Master and place of every cell
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    }
+    return $states
+}

@@ -199,3 +199,187 @@ proc pin_spot {pin_x pin_y width keepouts_name reach} {
     lappend keepouts [list $x $y [expr {$x + $width}] $top]
     list $x $y $orient
 }
+
+# The flop pin behind each SRAM read buffer, through the buffer's pad where it has one
+proc read_load_pin {buffer} {
+    set net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+    set pin [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $pin] != 1} {
+        error "read_load_pin: [get_full_name $buffer] drives [llength $pin] pins"
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match *_read_pad* [get_full_name $cell]]} {
+        return [read_load_pin $cell]
+    }
+    return $pin
+}
+
+# Worst setup slack at one corner and worst hold slack at each of the others, for each pin, as lists
+# in the pins' order
+proc corner_slacks {pins setup_corner hold_corners} {
+    set count [expr {2 * [llength $pins]}]
+    set slacks [dict create]
+    foreach corner [concat [list $setup_corner] $hold_corners] kind [concat max [lrepeat [llength $hold_corners] min]] {
+        foreach path [find_timing_paths -to $pins -corner $corner -path_delay $kind -group_path_count $count -endpoint_path_count 1] {
+            dict set slacks [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
+        }
+    }
+    lmap pin $pins {
+        set name [get_full_name $pin]
+        lmap corner [concat [list $setup_corner] $hold_corners] {
+            if {![dict exists $slacks $name $corner]} {
+                error "corner_slacks: no path to $name at $corner"
+            }
+            dict get $slacks $name $corner
+        }
+    }
+}
+
+# A read's standing: the worst hold slack less its corner's margin, and whether every hold keeps its
+# margin; then setup, which counts only where hold does
+proc window_score {slacks hold_corners hold_margins} {
+    set setup [lindex $slacks 0]
+    set short 1e9
+    foreach corner $hold_corners hold [lrange $slacks 1 end] {
+        set short [expr {min($short, $hold - [dict get $hold_margins $corner])}]
+    }
+    expr {$short >= 0 ? [list 1 $setup] : [list 0 $short]}
+}
+
+proc better_score {a b} {
+    expr {[lindex $a 0] > [lindex $b 0] || ([lindex $a 0] == [lindex $b 0] && [lindex $a 1] > [lindex $b 1])}
+}
+
+# Size each SRAM read to its window with the corners' hold margins, timing setup at one corner and hold
+# at the others at once. Each buffer gets the master with the most setup slack among those that keep
+# every hold margin. Where none does, the slowest buffer gets a pad cell before its flop, and the
+# buffer and pad masters are chosen as one pair. A buffer keeps its master unless another gains more
+# than 10 ps. Returns the nets whose pins changed.
+proc size_read_windows {masters pad_masters setup_corner hold_margins} {
+    set hold_corners [dict keys $hold_margins]
+    set block [ord::get_db_block]
+    set buffers [get_cells -quiet *_read_buffer*]
+    if {![llength $buffers]} {
+        error "size_read_windows: no SRAM read buffer"
+    }
+    foreach buffer $buffers {
+        unset_dont_touch $buffer
+    }
+    set pins [lmap buffer $buffers {read_load_pin $buffer}]
+    set current [lmap buffer $buffers {get_property [get_lib_cells -of_objects $buffer] name}]
+    foreach master $masters {
+        foreach buffer $buffers {
+            replace_cell $buffer $master
+        }
+        set slacks($master) [corner_slacks $pins $setup_corner $hold_corners]
+    }
+
+    # Each buffer's best master alone
+    set choice {}
+    set short {}
+    set index -1
+    foreach buffer $buffers now $current {
+        incr index
+        set best ""
+        foreach master $masters {
+            set score [window_score [lindex $slacks($master) $index] $hold_corners $hold_margins]
+            if {$best eq "" || [better_score $score $best_score]} {
+                set best $master
+                set best_score $score
+            }
+        }
+        if {$now in $masters && $now ne $best} {
+            set score [window_score [lindex $slacks($now) $index] $hold_corners $hold_margins]
+            if {[lindex $score 0] == [lindex $best_score 0] && [lindex $best_score 1] - [lindex $score 1] <= 0.010} {
+                set best $now
+            }
+        }
+        lappend choice $best
+        if {![lindex $best_score 0]} {
+            lappend short $index
+        }
+    }
+    foreach buffer $buffers master $choice {
+        replace_cell $buffer $master
+    }
+
+    # A pad before the flop of each read that no master alone can hold, then the best pair
+    set touched {}
+    set pads {}
+    foreach index $short {
+        set buffer [lindex $buffers $index]
+        set pin [lindex $pins $index]
+        set name [string map {_read_buffer _read_pad} [get_full_name $buffer]]
+        if {[$block findInst $name] ne "NULL"} {
+            unset_dont_touch [get_cells $name]
+            lappend pads [get_cells $name]
+            continue
+        }
+        set flop [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set term [$flop findITerm [get_property $pin lib_pin_name]]
+        set net [$term getNet]
+        $net setDoNotTouch 0
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pad_masters 0]] $name]
+        set padded [odb::dbNet_create $block "[$net getName]_padded"]
+        $term disconnect
+        $term connect $padded
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $padded
+        $pad setLocation {*}[$flop getLocation]
+        $pad setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        $padded setDoNotTouch 1
+        lappend pads [get_cells $name]
+        lappend touched $net $padded
+    }
+    if {[llength $pads]} {
+        set padded_buffers [lmap index $short {lindex $buffers $index}]
+        set padded_pins [lmap index $short {lindex $pins $index}]
+        set pairs {}
+        foreach master $masters {
+            foreach pad_master $pad_masters {
+                foreach buffer $padded_buffers pad $pads {
+                    replace_cell $buffer $master
+                    replace_cell $pad $pad_master
+                }
+                lappend pairs [list $master $pad_master]
+                set pair_slacks([list $master $pad_master]) [corner_slacks $padded_pins $setup_corner $hold_corners]
+            }
+        }
+        set index -1
+        foreach buffer $padded_buffers pad $pads {
+            incr index
+            set best ""
+            foreach pair $pairs {
+                set score [window_score [lindex $pair_slacks($pair) $index] $hold_corners $hold_margins]
+                if {$best eq "" || [better_score $score $best_score]} {
+                    set best $pair
+                    set best_score $score
+                }
+            }
+            replace_cell $buffer [lindex $best 0]
+            replace_cell $pad [lindex $best 1]
+            puts "size_read_windows: [get_full_name $buffer] [lindex $best 0] with pad [lindex $best 1], score $best_score"
+        }
+    }
+
+    # Report the windows as left
+    set counts [dict create]
+    set worst [dict create]
+    foreach buffer $buffers {
+        set_dont_touch $buffer
+        dict incr counts [get_property [get_lib_cells -of_objects $buffer] name]
+    }
+    foreach pad $pads {
+        set_dont_touch $pad
+    }
+    set final [corner_slacks $pins $setup_corner $hold_corners]
+    set position 0
+    foreach corner [concat [list $setup_corner] $hold_corners] {
+        dict set worst $corner [tcl::mathfunc::min {*}[lmap read $final {lindex $read $position}]]
+        incr position
+    }
+    puts "size_read_windows: [join [lmap {master count} $counts {string cat "$count $master"}] {, }]; [llength [get_cells -quiet *_read_pad*]] pads"
+    puts "size_read_windows: worst read setup at $setup_corner [format %.3f [dict get $worst $setup_corner]] ns, hold [join [lmap corner $hold_corners {format "%s %.3f" $corner [dict get $worst $corner]}] {, }] ns"
+    return $touched
+}

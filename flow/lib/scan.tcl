@@ -226,3 +226,230 @@ proc stitch_by_clock {plan enable_port gate_master first_stage_pattern band {ske
     }
     puts "scan: stitched $stitched flops into [expr {[llength $plan] ? [llength [concat {*}[dict values $plan]]] : 0}] chains"
 }
+
+# Scan chains on a routed design. A flop, or a scan output's gate, takes its scan data through a
+# terminal on its feeding net: its own pin, or the input of the first of the single-load buffers that
+# hold repair put before it. Moving that terminal moves the buffers with it.
+
+proc is_plain_buffer {inst} {
+    set master [$inst getMaster]
+    expr {[$master getType] eq "CORE" && [$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL" &&
+        [llength [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] == 1}
+}
+
+# The terminal by which the scan data reaches a pin, and the net that the terminal sits on
+proc scan_feed {term} {
+    while 1 {
+        set net [$term getNet]
+        if {$net eq "NULL"} {
+            error "scan: [[$term getInst] getName]/[[$term getMTerm] getName] is not connected"
+        }
+        set driver [net_driver $net]
+        set sinks [lmap sink [$net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+        if {$driver eq "NULL" || ![is_plain_buffer $driver] || [llength $sinks] != 1 || [llength [$net getBTerms]]
+            || [llength [[[$driver findITerm A] getNet] getBTerms]]} {
+            return [list $term $net]
+        }
+        set term [$driver findITerm A]
+    }
+}
+
+# The flop, or the port's name, from which the scan data on a net comes through any buffers and
+# inverters, and the number of inverters on the way
+proc scan_origin {net} {
+    set inverters 0
+    while 1 {
+        if {[llength [$net getBTerms]]} {
+            return [list [[lindex [$net getBTerms] 0] getName] $inverters]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            error "scan: net [$net getName] has no driver"
+        }
+        if {[$driver findITerm SCD] ne "NULL"} {
+            return [list $driver $inverters]
+        }
+        if {[is_plain_buffer $driver]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[$driver findITerm Y] ne "NULL" && [$driver findITerm A] ne "NULL" &&
+                [regexp {__(clk)?inv_} [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+            incr inverters
+        } else {
+            error "scan: [$driver getName] ([[$driver getMaster] getName]) lies on a scan path"
+        }
+    }
+}
+
+# The scan output's gate of a chain, and its data input
+proc scan_out_gate_input {out_port enable_port} {
+    set gate [[ord::get_db_block] findInst "scan_out_gate_[string map {[ _ ] {}} $out_port]"]
+    if {$gate eq "NULL"} {
+        error "scan: no gate at $out_port"
+    }
+    set enable [[[ord::get_db_block] findBTerm $enable_port] getNet]
+    foreach term [$gate getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne $enable} {
+            return $term
+        }
+    }
+    error "scan: the gate at $out_port has no data input"
+}
+
+# The flops of a chain in order, traced on the database from its scan input to its output's gate
+proc trace_chain {in_port out_port enable_port} {
+    set block [ord::get_db_block]
+    set next [dict create]
+    foreach inst [$block getInsts] {
+        set scd [$inst findITerm SCD]
+        if {$scd ne "NULL" && [$scd getNet] ne "NULL"} {
+            dict set next [lindex [scan_origin [lindex [scan_feed $scd] 1]] 0] $inst
+        }
+    }
+    set last [lindex [scan_origin [lindex [scan_feed [scan_out_gate_input $out_port $enable_port]] 1]] 0]
+    set order {}
+    set at $in_port
+    while {$at ne $last} {
+        if {![dict exists $next $at] || [llength $order] > [dict size $next]} {
+            error "scan: the chain from $in_port breaks after [expr {$at eq $in_port ? $in_port : [$at getName]}]"
+        }
+        set at [dict get $next $at]
+        lappend order $at
+    }
+    return $order
+}
+
+# A net whose data a move hands to another flop must carry it uninverted, or the chain's inversions change
+proc even_scan_net {net} {
+    if {[lindex [scan_origin $net] 1] % 2} {
+        error "scan: net [$net getName] carries the scan data inverted"
+    }
+}
+
+# A terminal that a move hands to a driver far from it gets a buffer beside the driver, which drives
+# the long wire. Returns the new net.
+proc buffer_far_term {term} {
+    global scan_move_reach scan_move_buffer
+    set net [$term getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    lassign [$term getAvgXY] - x y
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= [ord::microns_to_dbu $scan_move_reach]} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set number 1
+    while {[$block findInst scan_move_buffer$number] ne "NULL"} {
+        incr number
+    }
+    set name scan_move_buffer$number
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_move_buffer] $name]
+    set far [odb::dbNet_create $block [$block makeNewNetName]]
+    $term disconnect
+    $term connect $far
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "scan: [$buffer getName] beside [$driver getName] drives [[$term getInst] getName]/[[$term getMTerm] getName], [format %.0f [ord::dbu_to_microns $distance]] um away"
+    return [list $far]
+}
+
+# The index, from first to last, of the chain's flop nearest a terminal that matches none of the
+# patterns, or -1
+proc nearest_in_chain {order term patterns first last} {
+    lassign [$term getAvgXY] - x y
+    set best -1
+    for {set index $first} {$index <= $last} {incr index} {
+        set inst [lindex $order $index]
+        if {[matches_any [$inst getName] $patterns]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Keep flops that match the patterns off a routed chain's ends: the nearest flop that may stand there
+# moves to the end, and to the start, by moving three feeding terminals each. Returns the nets whose
+# pins changed, for the router.
+proc move_scan_ends {in_port out_port enable_port end_patterns start_patterns} {
+    set order [trace_chain $in_port $out_port $enable_port]
+    set count [llength $order]
+    set gate_term [scan_out_gate_input $out_port $enable_port]
+    set touched {}
+    set moves 0
+
+    # The feeding terminal and net of each place of the chain, with the gate's after the last flop
+    set feeds [lmap inst $order {scan_feed [$inst findITerm SCD]}]
+    lappend feeds [scan_feed $gate_term]
+
+    # End: the flop nearest the gate's terminal of those that may end the chain leaves its place and
+    # goes between the last flop and the gate
+    if {[matches_any [[lindex $order end] getName] $end_patterns]} {
+        set index [nearest_in_chain $order [lindex $feeds end 0] $end_patterns 0 [expr {$count - 2}]]
+        if {$index < 0} {
+            error "scan: every flop of the chain at $out_port is one that may not end it"
+        }
+        set moving [lindex $feeds $index]
+        set after [lindex $feeds [expr {$index + 1}]]
+        set gate [lindex $feeds end]
+        set changes [list [lindex $after 0] [lindex $moving 1] [lindex $moving 0] [lindex $gate 1] \
+            [lindex $gate 0] [lindex $after 1]]
+        foreach {term net} $changes {
+            even_scan_net $net
+            lappend touched [$term getNet] $net
+            $term disconnect
+            $term connect $net
+            lappend touched {*}[buffer_far_term $term]
+        }
+        puts "scan: [[lindex $order $index] getName] moved to the end of the chain at $out_port, after [[lindex $order end] getName]"
+        incr moves
+        set order [trace_chain $in_port $out_port $enable_port]
+        set feeds [lmap inst $order {scan_feed [$inst findITerm SCD]}]
+        lappend feeds [scan_feed $gate_term]
+    }
+
+    # Start: the flop nearest the first flop's terminal of those that may start the chain leaves its
+    # place and goes before the first flop
+    if {[matches_any [[lindex $order 0] getName] $start_patterns]} {
+        set index [nearest_in_chain $order [lindex $feeds 0 0] $start_patterns 1 [expr {$count - 2}]]
+        if {$index < 0} {
+            error "scan: no flop that may start the chain at $in_port"
+        }
+        set moving [lindex $feeds $index]
+        set after [lindex $feeds [expr {$index + 1}]]
+        set first [lindex $feeds 0]
+        set changes [list [lindex $moving 0] [lindex $first 1] [lindex $first 0] [lindex $after 1] \
+            [lindex $after 0] [lindex $moving 1]]
+        foreach {term net} $changes {
+            even_scan_net $net
+            lappend touched [$term getNet] $net
+            $term disconnect
+            $term connect $net
+            lappend touched {*}[buffer_far_term $term]
+        }
+        puts "scan: [[lindex $order $index] getName] moved to the start of the chain at $in_port, before [[lindex $order 0] getName]"
+        incr moves
+        set order [trace_chain $in_port $out_port $enable_port]
+    }
+
+    if {[llength $order] != $count} {
+        error "scan: the chain at $in_port holds [llength $order] flops after the moves, not $count"
+    }
+    foreach place {0 end} patterns [list $start_patterns $end_patterns] {
+        if {[matches_any [[lindex $order $place] getName] $patterns]} {
+            error "scan: [[lindex $order $place] getName] still stands at an end of the chain at $in_port"
+        }
+    }
+    return [lsort -unique $touched]
+}

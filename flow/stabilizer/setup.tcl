@@ -27,7 +27,8 @@ set extraction_rules [dict create \
 # Setup is timed at the slow corner, hold at both. The SRAM reads' hold window is narrowest at the
 # typical corner, where the macro's change after the rise grows less from ff than the read flops'
 # delayed clock; timing tt as well, in every stage or in the ECO alone, left hold misses or a first
-# ECO round whose route kept 2,275 shorts (runs/signoff_1_4.rst), so tt hold is left to sign-off.
+# ECO round whose route kept 2,275 shorts (runs/signoff_1_4.rst), so tt is timed only in the
+# closing ECO, which sizes the reads alone on the routed design.
 set corners {slow fast}
 set corner_libs [dict create \
     slow [list [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib] [dict get $sram_libs ss_100C_1v60]] \
@@ -78,12 +79,15 @@ set scan_band 20.0
 # No chain may end on a synchronizer's first stage
 set synchronizer_first_stage {*.stage1*}
 # Flops clocked on purpose far from the others, which may neither start nor end a chain, since the
-# flops at scan_in and scan_out are port registers and must sit within the port skew. The SRAM
-# read-data flops, clocked up to 2.5 ns late, belong here (u_field*.read_data* u_strip*.read_data*,
-# the database keeping their names' brackets escaped), but with them kept off the ends the ECO's
-# first round left 2,275 shorts, so none is listed in this release and the shift mode's port skew
-# stays open (runs/signoff_1_4.rst)
+# flops at scan_in and scan_out are port registers and must sit within the port skew: the SRAM
+# read-data flops, clocked up to 2.5 ns late. Kept off the ends at stitching, they changed the
+# placement, and the ECO's first round then left 2,275 shorts (runs/signoff_1_4.rst); so stitching
+# lists none, and the closing ECO moves them off the routed chains' ends, three terminals a move.
 set scan_skewed_flops {}
+set routed_scan_keep_off {u_field*.read_data* u_strip*.read_data*}
+# A moved terminal further than this from its new driver gets this buffer beside the driver
+set scan_move_reach 100.0
+set scan_move_buffer sky130_fd_sc_hd__buf_4
 
 # Macro keep-outs
 set macro_halo 5.0
@@ -143,6 +147,11 @@ set read_buffer_choices {
     sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlygate4sd1_1
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
 }
+# Pad cells that the closing ECO may put before a read-data flop whose window no buffer alone holds
+set read_pad_choices {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd3_1
+}
 set sram_read_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
@@ -165,6 +174,19 @@ set clock_slew_limit 0.20
 set eco_tap_slew 0.16
 set eco_tap_splits 3
 set eco_tap_buffer sky130_fd_sc_hd__clkbuf_16
+
+# Closing ECO: all three corners timed at once on the extracted wires. The reads' hold window is
+# narrowest at tt, which sign-off judges with no margin, and the fast corner keeps 10 ps over the
+# 70 ps target; the flow's extraction read the worst read's hold within 3 ps of sign-off's at both
+# (run F). Port 1's clock gates drive the macros' far corner through this buffer, and the read clocks'
+# delay cells that drive a slow net take the stronger drive of their kind.
+set touchup_corners {slow typical fast}
+set touchup_corner_extraction {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+set touchup_hold_margins [dict create typical 0.03 fast 0.08]
+set touchup_tolerance 0.010
+set touchup_shuffle_reach 15.0
+set port1_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_delay_steps {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2}
 
 # Antenna repair: the SRAM inputs have the gate area of the run-time LEF copy
 set antenna_diode sky130_fd_sc_hd__diode_2
