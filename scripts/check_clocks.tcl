@@ -129,7 +129,9 @@ proc tree_pins {clock} {
                 dict set seen $name 1
                 lappend pins $pin
                 foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-                    if {[sta::is_clock $output] && ![dict exists $seen [get_full_name $output]]} {
+                    # An output that drives nothing, such as an antenna load cell's, carries no clock on
+                    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]
+                    if {[sta::is_clock $output] && [llength $loads] && ![dict exists $seen [get_full_name $output]]} {
                         dict set seen [get_full_name $output] 1
                         lappend pins $output
                         lappend queue $output
