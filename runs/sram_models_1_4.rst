@@ -35,6 +35,14 @@ transients a corner. Neither can finish here, and both stand in
 signoff/pending with a reason that starts ``tool:``. The ``faults`` group
 was not run either; its planted fault is shown below.
 
+Both checks were tried again with signoff 1.6d on 2026-12-26, each alone
+with its own output folder (``signoff run signoff/sram_256x32.toml --only
+logic -j 3``, then ``--only arcs``), on the same views and netlist. Each
+stopped at the sign-off's own time-out at all three corners with the same
+error, ``ngspice had not finished after 30 minutes`` (1,822 s and 1,820 s
+in all); the ss log of the logic deck ends at ``Dynamic gmin stepping
+completed``, the operating point, before any transient. The rows stand.
+
 The views' own check
 --------------------
 
