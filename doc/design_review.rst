@@ -1056,23 +1056,28 @@ flow's own timing of the final layout at ss (setup) and ff (hold).
        flops' clock broke setup and was undone, leaving clock nets over the
        limit.
      - medium
-     - Not fixed in this release: the port-1 gate needs a clock buffer
-       after it, and the read flops' clock chain should be kept from the
-       clock repair. Both are on the pending list with the figures of the
-       sign-off run.
-     - signoff/pending
+     - In part. The closing ECO (commit f2df7ed) merges the copies back
+       into each gate, stands it beside its clock's driver and drives
+       ``clk1`` from a ``clkbuf_16`` beside it, and gives the read clocks'
+       slow delay cells the stronger drive: the project's clock check went
+       from 34 pins on 11 nets over 200 ps at ss (worst 493 ps, run F) to 7
+       pins on 5 nets (worst 285 ps, run G). The ``clk1`` wires that cross
+       the macros, ``u_field1``'s gate clock and one delay cell stay over.
+     - signoff/pending; ``make check-clocks``
    * - L4
      - A scan chain ended on a read-data flop, which the read's delay cells
        clock 2.5 ns after the others; the flop at ``scan_out`` is a port
        register, and the shift mode's port skew read 2.524 ns against
        1.5 ns (run A).
      - high
-     - Not fixed. The stitching that keeps the read-data flops off both
-       ends of every chain is written (commit 7ee99ad, with the names'
-       escaped brackets matched in e8aa779), but with it the ECO's first
-       round left a route with 2,332 shorts, so commit 862c9f7 lists no
-       flop for it; the port skew stays open (2.697 ns in run F).
-     - signoff/pending
+     - Fixed on the routed chains. Keeping the flops off the ends at
+       stitching (commit 7ee99ad) changed the placement, and the ECO's
+       first round then left a route with 2,332 shorts; the closing ECO
+       (commit f2df7ed) instead traces each routed chain and moves the
+       nearest flop that may stand at an end there, three terminals a move
+       with their hold buffers. Port skew in shift: 0.347 ns at ss in run G
+       (2.697 ns in run F).
+     - the sign-off's ``clocks`` group (run G); ``make scan-shift``
    * - L5
      - Two mutants of the port-1 gate's enable survived run A's control
        draw (94, stuck at 1; 109, the reset stuck in ``!rst_n``): port 1
@@ -1090,7 +1095,11 @@ flow's own timing of the final layout at ss (setup) and ff (hold).
        ss and ff: the macro's change after the rise grows less from ff to
        tt than the read flops' clock, delayed behind the macro's.
      - high
-     - Not fixed. Timing hold at tt in every stage left a miss that the
+     - Fixed. Timing hold at tt in every stage left a miss that the
        slowest read buffer could not mend, and in the ECO alone a first
-       round whose route kept 2,275 shorts (attempts C and D).
-     - signoff/pending
+       round whose route kept 2,275 shorts (attempts C and D). The closing
+       ECO (commit f2df7ed) times all three corners at once on the routed
+       design and sizes every read buffer for 30 ps of hold at tt and
+       80 ps at ff with the most setup left: in run G hold at tt is
+       +0.083 ns, at ff +0.071 ns and setup at ss +0.283 ns.
+     - the sign-off's ``slack`` group (run G)

@@ -1,12 +1,13 @@
 Whole sign-off of release 1.4
 =============================
 
-Both grades were signed off on the SRAM views measured at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95 (runs/sram_characterization_1_4.rst), on a
-layout rebuilt for them. Each run below is ``make signoff
-SIGNOFF_ARGS=--record`` with ``THREADS=8``: it rebuilds the layout and the
-hand-off views, runs the sign-off of the 80 MHz and then the 100 MHz
-configuration, and the project's own checks.
+Both grades were put through the whole sign-off on the SRAM views measured
+at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+(runs/sram_characterization_1_4.rst), on a layout rebuilt for them. Each
+run below is ``make signoff SIGNOFF_ARGS=--record`` with ``THREADS=8``
+unless its section says otherwise: it rebuilds the layout and the hand-off
+views, runs the sign-off of the 80 MHz and then the 100 MHz configuration,
+and the project's own checks.
 
 Run A: commit 5bf56bf
 ---------------------
@@ -230,3 +231,207 @@ The pending rows for the 80 MHz misses (tt hold, shift port skew) and for
 the 100 MHz grade's port skew were written while run F ran, after each
 configuration had read the list; no run has checked that their keys cover
 those items, so run F's verdicts stand as SIGNOFF FAIL.
+
+Closing ECO: commit f2df7ed
+---------------------------
+
+Run F's misses sat on a routed layout that met every other check, so the
+last changes were made on it, not in the stages before it: a new stage
+(``make touchup``, ``flow/touchup.tcl`` with the block's changes in
+``flow/stabilizer/touchup.tcl``) opens the ECO stage's database with all
+three corners and each corner's extraction, makes its changes, legalizes
+only the new and changed cells and the placed cells within 15 um of them
+(every other cell locked meanwhile), routes again only the nets on their
+pins and the nets whose pins changed, and routes the nets of any violation
+the router leaves once more from scratch. It then extracts all three
+corners again, stops on a hold miss at any corner, a router violation or an
+antenna violation, and, where a read window misses its margins on the new
+wires, sizes the reads a second time.
+
+Its changes, in order:
+
+- The scan chains' ends. Each chain is traced on the database, from its
+  scan input through the hold buffers to its output gate. Where a
+  read-data flop (``u_field*.read_data*``, ``u_strip*.read_data*``)
+  starts or ends a chain, the flop nearest that end which may stand there
+  moves to it: three feeding terminals change nets, each with the hold
+  buffers in front of it, so the late flops keep their hold padding and no
+  chain's inversions change (a move of inverted data stops the stage).
+  A moved terminal over 100 um from its new driver gets a ``buf_4``
+  beside the driver.
+- Port 1's clock gates that the ECO's clock repair had copied (seven
+  copies each at ``u_field0``, ``u_field3``, ``u_field4`` and
+  ``u_field7``): the copies are merged back into the gate, the gate
+  stands beside its clock's driver and a ``clkbuf_16`` beside it drives
+  the wire to ``clk1`` at the macro's far corner.
+- The read clocks' ``clkdlybuf4s50_1`` cells that drive a clock net over
+  190 ps take the ``_2`` drive (six cells).
+- Every read buffer is sized for its window at once at ss (setup), tt and
+  ff (hold): the master with the most setup slack among those that keep
+  30 ps of hold at tt and 80 ps at ff, and, where none does, a pad cell
+  before the flop with the buffer and pad masters chosen as a pair. The
+  flow's extraction had read run F's worst read within 3 ps of sign-off's
+  hold at tt and ff, and 29 ps above its setup at ss.
+
+Three trials on run F's routed layout (flow extraction; run F's start:
+setup +0.219 ns, hold at tt -0.019 ns, at ff +0.054 ns, 11 clock nets over
+200 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from the one before
+     - Setup at ss
+     - Hold at tt, ff
+     - Limit violations
+     - Clock nets over 200 ps
+   * - 1
+     - hold margins 50 ps at tt and 100 ps at ff; every port-1 gate with a
+       slow net handled (five)
+     - +0.220 ns
+     - +0.110, +0.097 ns
+     - 11: the moved chain start's flop drove a 300 um wire to the old
+       first flop's hold buffers (1.73 to 2.22 ns of slew)
+     - 5
+   * - 2
+     - margins 30 and 80 ps (``clkdlybuf4s25_1`` had missed 100 ps at ff
+       by 0.2 ps on the worst reads, which then took ``clkdlybuf4s50_1``
+       at +0.22 ns of setup); the flop nearest the end's terminal moves;
+       only copied port-1 gates handled (at ``u_field1`` the gate by its
+       pin gave a 424 ps net once moved)
+     - +0.313 ns
+     - +0.080, +0.078 ns
+     - 4, the same long wire
+     - 5
+   * - 3
+     - a ``buf_4`` beside the driver of a moved terminal over 100 um away
+       (three, up to 923 um)
+     - +0.316 ns
+     - +0.079, +0.078 ns
+     - 0
+     - 5
+
+Run G: commit 6a403ef
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` on the flow with the
+closing ECO. The stages up to the ECO rebuilt run F's routed layout alike
+(every ECO round's figures equal run F's); the closing ECO then gave the
+same result as its third trial.
+
+80 MHz: SIGNOFF FAIL, 29 groups passed. The two failed items were the
+pending rows for the tt hold miss and the shift port skew, since nothing
+failed under them any more:
+
+.. code-block:: text
+
+   FAIL  slack        39 of 40 items passed, 116 s
+           fail pending/hold/*/tt_025C_1v80: nothing fails under the pending row stabilizer:slack:hold/*/tt_025C_1v80: remove the row
+   FAIL  clocks       16 of 17 items passed, 197 s
+           fail pending/port_skew/shift/*: nothing fails under the pending row stabilizer:clocks:port_skew/shift/*: remove the row
+   SIGNOFF FAIL stabilizer (not signed off): 29 passed; failed: slack, clocks; not applicable: frozen, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (80 MHz)
+     - Run F
+     - Run G
+     - Worst path in run G
+   * - Setup at ss
+     - +0.190 ns
+     - +0.283 ns
+     - ``u_field2.u_macro/dout0[19]`` to ``u_field2.read_data[19]``
+   * - Hold at ff
+     - +0.056 ns
+     - +0.071 ns
+     - ``u_field7.u_macro/dout0[11]`` to ``u_field7.read_data[11]``
+   * - Hold at tt
+     - -0.016 ns
+     - +0.083 ns
+     - ``u_field5.u_macro/dout0[25]`` to ``u_field5.read_data[25]``
+   * - Hold at ss
+     - +0.417 ns
+     - +0.406 ns
+     -
+   * - Port skew in shift at ss
+     - 2.697 ns
+     - 0.347 ns (at most 1.5)
+     - ``u_output.ups_data[23]``
+   * - SRAM ``clk0`` pulse width at ss, ff
+     - met
+     - +0.663, +0.655 ns
+     - ``u_field4.u_macro/clk0``
+   * - Shift setup at ss
+     - +1.997 ns
+     - +1.969 ns
+     -
+   * - Power on the workload
+     - 109.6 mW
+     - 109.5 mW: clock network 18.2, sequential 19.1, combinational
+       19.8, SRAMs 52.4, leakage 1.1
+     -
+   * - Static IR drop
+     - 0.52%
+     - 0.52%
+     -
+   * - Cells
+     - 51,636 placed, 554,846 um2
+     - 41,270 synthesized, 51,622 placed, 554,270 um2
+     -
+
+The sign-off's ff hold is 7 ps under the flow's (+0.078 ns) and its setup
+33 ps under (+0.316 ns); both meet the requirements' targets, ff hold by
+1 ps.
+
+100 MHz in run G: SIGNOFF FAIL, 27 groups passed; ``slack`` open (setup
+-1.280 ns, 467 endpoints: the core paths and the reads; ``clk0`` low phase
+-0.587 ns at ss and -0.595 ns at ff), and ``clocks`` failed only on the
+stale pending row for the port skew. Hold at tt +0.083 ns and at ff
++0.071 ns; power 136.5 mW, IR drop 0.65%.
+
+The project's own checks passed 5 of 6: ``check-clocks`` failed in the
+three sessions at ss (``func``, ``func_100mhz``, ``shift``) with 7 pins on
+5 clock nets over 200 ps, worst 285 ps (34 pins on 11 nets and 493 ps in
+run F), and passed at tt and ff:
+
+.. code-block:: text
+
+   clocks: FAIL rise slew 260 ps at u_field2.u_read_gate.u_cell_split1_delay1_copy100210/X over the 200 ps limit
+   clocks: FAIL rise slew 264 ps at clkbuf_leaf_38_clknet_clock_tap_1/X over the 200 ps limit
+   clocks: FAIL rise slew 285 ps at u_field1.u_port1_gate.u_cell/CLK over the 200 ps limit
+   clocks: FAIL rise slew 237 ps at u_field3.u_macro/clk1 over the 200 ps limit
+   clocks: FAIL rise slew 248 ps at u_field4.u_macro/clk1 over the 200 ps limit
+   clocks: FAIL rise slew 234 ps at u_field0.u_macro/clk1 over the 200 ps limit
+   clocks: clk tree, 14751 pins, worst slew 285 ps at u_field1.u_port1_gate.u_cell/CLK, limit rise 200 ps, fall 200 ps
+
+Three of the four merged gates' ``clk1`` wires stay over the limit. Each
+crosses its macro to the far corner (about 440 um) and carries the antenna
+cells that the gate's copies had; a ``clkbuf_16``
+drives about 100 fF there at 175 ps at ss, and the wire adds the rest;
+the wire runs over the macro on met4 (442 of its 555 um at ``u_field0``),
+where no repeater can stand. ``u_field1``'s gate stands at its
+pin, 600 um from its leaf driver; moved beside the driver in the first
+trial, its ``clk1`` net read 424 ps. These stay on the pending list.
+
+After run G the three pending rows were removed (commit 7bd7277).
+
+Run H: commit 7bd7277
+---------------------
+
+``signoff run signoff/stabilizer.toml --record`` alone, on run G's build
+(the same layout and hand-off views) with the three stale rows removed
+from the pending list.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 120 s
+   PASS  clocks       16 of 16 items passed, 187 s
+   PASS  drc          3 of 3 items passed, 851 s
+   PASS  faults       1 of 1 items passed, 145 s
+   SIGNOFF PASS stabilizer: 31 passed; not applicable: frozen, levels, record
+
+The 80 MHz grade is signed off on the measured SRAM views. Its figures
+equal run G's, and ``runs/signoff.csv`` was written again with the same
+values.
