@@ -435,3 +435,21 @@ from the pending list.
 The 80 MHz grade is signed off on the measured SRAM views. Its figures
 equal run G's, and ``runs/signoff.csv`` was written again with the same
 values.
+
+Run I: commit 4ee0b06, release bars
+-----------------------------------
+
+``signoff run signoff/stabilizer.toml --release`` on run G's build. Every
+group passed but ``faults``: at a release each planted fault's command
+must also pass without the fault, and the clock check fails on the clean
+layout at ss (run G's own checks).
+
+.. code-block:: text
+
+   ERROR faults       7 of 8 items passed, 138 s
+           error clock_slew_limit: the command fails without the fault: make: *** [scripts/signoff.mk:16: check-clocks] Error 1
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL stabilizer (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
+
+The 80 MHz grade is signed off (run H) but not released; the release
+waits for the clock-path slew at ss (signoff/pending, clock_slew_port1).

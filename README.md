@@ -19,36 +19,43 @@ kit's netlist at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 (`runs/sram_characterization_1_4.rst`), in place of the kit's single
 typical estimate, and rebuilds the layout for them.
 
-**Neither grade is signed off on the measured views.** The last whole
-sign-off (run F, commit 862c9f7) gives SIGNOFF FAIL at 80 MHz on two
-items only: one SRAM read misses hold at tt by 16 ps, and a scan chain ends
-on a read-data flop, whose deliberate 2.5 ns of clock delay breaks the
-shift mode's port skew. The 100 MHz grade cannot close with this macro:
-its measured read takes 6.4 ns at ss after the clock's fall, against a
-4.8 ns low phase.
+**The 80 MHz grade is signed off on the measured views: SIGNOFF PASS**
+(run H, commit 7bd7277, `runs/signoff_1_4.rst`), with setup +0.283 ns at
+ss and hold +0.071 ns at ff and +0.083 ns at tt, over the requirements'
++0.20 and +0.07 ns targets. It is not released: the release run (run I)
+fails one planted-fault item, since the project's own clock check, whose
+fault it is, fails on the clean layout (clock-path slew at ss, below). The
+100 MHz grade cannot close with
+this macro: its measured read takes 6.4 ns at ss after the clock's fall,
+against a 4.8 ns low phase; it stays open on the pending list.
 
 ![Routed layout of the stabilizer](doc/images/stabilizer.png)
 
-(Picture: the layout of commits 40e57a5 and 862c9f7, which build it alike.)
+(Picture: the layout of commit 6a403ef, with the closing ECO.)
 
 ## Targets and results
 
 Figures from `make signoff SIGNOFF_ARGS=--record THREADS=8` on commit
-862c9f7 (run F of `runs/signoff_1_4.rst`, `runs/signoff.csv`); release
-1.3's in brackets, timed on the kit's typical SRAM view.
+6a403ef (run G of `runs/signoff_1_4.rst`, `runs/signoff.csv`), whose only
+80 MHz failures were two pending rows with nothing left under them; run H
+(`signoff run signoff/stabilizer.toml --record` on commit 7bd7277, the
+same layout, those rows removed) gives the verdict. Run F's figures (commit
+862c9f7, before the closing ECO) and release 1.3's (on the kit's typical
+SRAM view) in brackets.
 
 | Target | 80 MHz grade (`signoff/stabilizer.toml`) | 100 MHz grade (`signoff/stabilizer_100mhz.toml`) |
 |---|---|---|
-| Whole sign-off | **SIGNOFF FAIL**, 29 passed (faults 1 of 1, rebuilt 4 of 4, DRC, LVS, bench, mutants, equivalence, power, IR passed); failed `slack` (hold at tt) and `clocks` (port skew in shift) | **SIGNOFF FAIL**, 27 passed; `slack` open (on the pending list), `clocks` failed (the same port skew) |
-| Setup at ss (375 ps setup uncertainty, 625 ps from a fall to a rise for the 48/52 duty) | +0.190 ns, an SRAM read (target at least +0.20: **missed by 10 ps**) [+1.260] | -1.273 ns: 147 core paths (slot cycle to the window) and all 320 reads (to -1.010 ns) [+0.314] |
-| Hold at ff, and at tt | +0.056 ns at ff (target at least +0.07: **missed**) [+0.088]; **-0.016 ns at tt**, `u_field2.u_macro/dout0[15]` to `u_field2.read_data[15]` | the same |
-| Port skew in shift | **2.697 ns** at ss against 1.5 ns: `u_field5.read_data[4]` ends scan chain 1 | the same |
+| Whole sign-off | **SIGNOFF PASS**, 31 passed (run H): DRC, LVS, bench 16 of 16, mutants, equivalence, gate simulation, faults 1 of 1, rebuilt 4 of 4, electrical 13 of 13, slack 39 of 39, clocks 16 of 16 | **SIGNOFF OPEN** expected with the rows removed: run G gave FAIL, 27 passed, `slack` open (on the pending list) and `clocks` failed only on the removed port-skew row |
+| Setup at ss (375 ps setup uncertainty, 625 ps from a fall to a rise for the 48/52 duty) | +0.283 ns, an SRAM read of `u_field2` (target at least +0.20: met) [run F +0.190; 1.3 +1.260] | -1.280 ns: core paths (slot cycle to the window) and all 320 reads, 467 endpoints [+0.314] |
+| Hold at ff, and at tt | +0.071 ns at ff (target at least +0.07: met) [run F +0.056; 1.3 +0.088]; +0.083 ns at tt [run F -0.016] | the same |
+| Port skew in shift | 0.347 ns at ss against 1.5 ns [run F 2.697] | the same |
 | `dout0` slew | every pin under the block's 1.5 ns limit (70 over in run A) | the same |
-| SRAM clock low phase against the measured minimum | met | -0.587 ns at every macro `clk0` (4.8 ns against 5.56 ns) |
-| Power on the workload (SRAMs from the measured views) | 109.6 mW (target at most 113): clock network 18.3, sequential 19.1, combinational 19.8, SRAMs 52.4 [108.2] | 136.6 mW |
+| SRAM clock low phase against the measured minimum | +0.663 ns at ss | -0.587 ns at every macro `clk0` (4.8 ns against 5.56 ns) |
+| Power on the workload (SRAMs from the measured views) | 109.5 mW (target at most 113): clock network 18.2, sequential 19.1, combinational 19.8, SRAMs 52.4 [108.2] | 136.5 mW |
 | Static IR drop, at most 3% a rail | 0.52% [0.51%] | 0.65% |
-| Cells, cell area | 41,270 synthesized, 51,636 placed, 554,846 um2 [41,659, 52,965, 562,581] | the same |
-| Global-route overflow | 1,785 tracks on 1,239 edges [126]; the detailed route is clean | the same |
+| Cells, cell area | 41,270 synthesized, 51,622 placed, 554,270 um2 [41,659, 52,965, 562,581] | the same |
+| Global-route overflow | 1,785 tracks on 1,239 edges at the global route [126]; the detailed route is clean | the same |
+| Clock-path slew at ss, project's check | 7 pins on 5 nets over 200 ps, worst 285 ps [run F 34 pins on 11 nets, 493 ps] | the same |
 
 Shared by both grades: the 3:2 die of 2,127.48 x 1,418.32 um with ten
 macros at their places, all 163 signal pins at release 1.1's shapes,
@@ -85,6 +92,8 @@ view (`runs/release_1_3.rst`). Release 1.4 is not released.
 
 Closed in release 1.4 so far:
 
+- The 80 MHz grade: SIGNOFF PASS on the measured SRAM views (run H,
+  commit 7bd7277), with the requirements' setup and hold targets met.
 - The SRAM macro measured at the three sign-off corners and its views
   built from the measurements, with the SRAM steps' tools in
   `tools/README.rst` and a view check that its planted fault fails.
@@ -95,49 +104,57 @@ Closed in release 1.4 so far:
   row's reads (measured: 4.29 against 1.49 ns at ff).
 - The read path: the read-data flops stand behind one buffer at each
   `dout0` pin, their clock is delayed by three delay cells behind the read
-  gate and the macro clock is fed 0.7 ns early; the ECO sizes each read
-  buffer to the read's setup and hold window; the block asks for a 48/52
+  gate and the macro clock is fed 0.7 ns early; the block asks for a 48/52
   clock duty (`doc/integration.rst`). The sign-off's 80 MHz setup went
   from -4.213 ns (release 1.3's layout on the measured views, `--only
-  timing`) to +0.087 ns (run A) and +0.190 ns (run F).
+  timing`) to +0.087 ns (run A), +0.190 ns (run F) and +0.283 ns (run G).
+- A closing ECO on the routed design (`make touchup`): it times ss, tt and
+  ff at once and sizes every read buffer for its window (tt hold from
+  -0.016 to +0.083 ns, ff hold from +0.056 to +0.071 ns at sign-off), moves
+  a flop that may stand there to each scan chain end that a read-data flop
+  held (shift port skew from 2.697 to 0.347 ns), merges the port-1 gates'
+  copies and drives their `clk1` from a buffer, and strengthens the read
+  clocks' slow delay cells.
 - The `dout0` slew: the chains that placement's repair had left on `dout0`
   are taken away and each read buffer is fixed on the free spot nearest
   its pin, so no pin is over the 1.5 ns limit (70 were in run A).
-- Review findings M-1 to M-3, N-1 to N-5, Z1 to Z7, X1 to X5 and L1 to L5
-  (`doc/design_review.rst`).
+- Review findings M-1 to M-3, N-1 to N-5, Z1 to Z7, X1 to X5 and L1 to L6,
+  each with its fix or the reason for none (`doc/design_review.rst`; L3 is
+  fixed in part and L5 stays open).
 
 Open, each in `signoff/pending`:
 
-- 80 MHz: one SRAM read misses hold at tt by 16 ps. The reads' hold window
-  is narrowest at tt, where the macro's change after the rise grows less
-  from ff than the read flops' delayed clock; the flow times hold at ss and
-  ff. Timing tt in the flow too left misses that the slowest read buffer
-  could not mend, or an ECO round whose route kept 2,275 shorts
-  (attempts C to E of `runs/signoff_1_4.rst`).
-- 80 MHz: a scan chain ends on a read-data flop (port skew in shift 2.697 ns
-  against 1.5 ns). The stitching that keeps those flops off the chains'
-  ends is written but left off, since with it the ECO's first round left a
-  route with 2,332 shorts.
-- 80 MHz: setup +0.190 ns and ff hold +0.056 ns, under the requirements'
-  +0.20 and +0.07 ns targets (the locked limits, 0, are met).
+- The 80 MHz release run (`signoff run signoff/stabilizer.toml --release`,
+  run I on commit 4ee0b06) fails `faults` on `clock_slew_limit`: the
+  fault's command, `make check-clocks`, must pass on the clean layout, and
+  it fails there at ss (next item). Every other group passes, among them
+  the release's record and mutant bars.
 - The 100 MHz grade: the read (6.4 ns at ss after the fall) does not fit
   the 4.8 ns low phase, the macro's measured minimum low phase (5.56 ns) is
-  over it, and the layout is repaired to the 80 MHz period.
+  over it, and the layout is repaired to the 80 MHz period (setup -1.280 ns
+  in run G). Closing it needs a faster macro or a read that takes a whole
+  cycle (a latency change).
 - The sign-off's `sram_256x32` logic and arc checks cannot finish on the
-  macro's 144,000-device netlist (`tool:` rows); `sram/view_check.py`
-  stands in at one point a corner, and fails one tt hold item by 0.7 ps.
-  The reduced netlist that the characterization uses was never compared
-  with the whole one, since no whole-netlist read finished.
-- Clock nets over the 200 ps clock-path limit in the project's clock
-  check (34 pins on 11 nets at ss in run F, worst 493 ps at a `clk1`; own
-  checks 5 of 6): the port-1 gates cannot drive `clk1` under it, and the ECO's clock
-  repair copies them every round; a round's clock repair that broke the
-  read's setup was undone, which left 11 nets over at the end.
+  macro's 144,000-device netlist (`tool:` rows; run again alone on
+  2026-12-26, each stopped at its 30-minute time-out at every corner);
+  `sram/view_check.py` stands in at one point a corner, and fails one tt
+  hold item by 0.7 ps. The reduced netlist that the characterization uses
+  was never compared with the whole one, since no whole-netlist read
+  finished.
+- Clock nets over the 200 ps clock-path limit in the project's clock check
+  at ss (own checks 5 of 6): 7 pins on 5 nets in run G, worst 285 ps (34
+  pins on 11 nets, 493 ps in run F). Three port-1 `clk1` wires run about
+  440 um over their macros, where no repeater can stand; `u_field1`'s
+  port-1 gate stands 600 um from its leaf driver; one read-clock delay
+  cell's copy in `u_field2`. The sign-off's clock-slew item, on register
+  clock pins, passes (112 ps).
 - Global-route overflow rose to 1,785 tracks (126 in release 1.3) with the
   read buffers fixed at the pins; the detailed route is clean.
 - Two mutants of the port-1 gate's enable survive the bench (port 1
   clocked every cycle changes no data); a check in the SRAM model caught
-  them but the model is a locked file, so it was taken back.
+  them but the model is a locked file, so it was taken back. No check in
+  the bench was tried: it would reach into the wrapper's hierarchy, and the
+  bench's gate-level runs compile it on the flat netlist too.
 - Carried from release 1.3: register spread, cell area against release
   1.1's aim, the views' inner-pin exceptions, DRC density rules.
 
@@ -159,7 +176,9 @@ sign-off on the placed design, and the four-state reset and scan shift
 checks, and the arithmetic units against their operators. `make signoff`
 rebuilds the layout and the hand-off views, runs the whole sign-off of both
 grades one after the other and every check of the project's own; `make
-handoff` writes the views alone, with one functional SDC for each grade.
+handoff` writes the views alone, with one functional SDC for each grade;
+`make touchup` runs the closing ECO on the routed design, between the ECO
+rounds and the final stage.
 `make equivalence-previous` proves the placed netlist equal to release
 1.2's RTL, `make endpoint-families` groups a sign-off run's failing
 endpoints by stage family, `make clock-stages` measures the clock after
