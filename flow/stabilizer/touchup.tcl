@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 
+# Port 1's gate and buffer stand this far from the macro's edge that faces the band, found within
+# this reach of the point below or above clk1
+set port1_band_gap 3.0
+set port1_spot_reach 40.0
+
 change_pass 1 {
     # Keep the SRAM read-data flops, clocked late on purpose, off the scan chains' ends, where they
     # would be port registers of the shift mode
@@ -12,36 +17,97 @@ change_pass 1 {
         }
     }
 
-    # Port 1's clock gates that the clock repair copied: the copies are merged back, the gate stands
-    # beside its clock's driver and a buffer drives the wire to the macro's far corner
+    # Port 1's clock gates. Where the clock repair copied one, or the net to clk1 or the gate's clock
+    # is slow, the copies are merged back and a buffer beside the gate drives clk1, which lies at the
+    # macro's far corner; gate and buffer then stand at the macro's edge that faces the band, below
+    # or above the pin, so that the wire over the macro is the only long one, and the antenna cells
+    # that the copies' wires had leave the net, for the router's own antenna cure to serve the pin.
+    set slow_nets [lmap entry [slow_clock_nets $eco_clock_slew] {lindex $entry 0}]
     set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]
+    set band [ord::microns_to_dbu $port1_band_gap]
+    set reach [ord::microns_to_dbu $port1_spot_reach]
     foreach inst $macros {
         set pin [$inst findITerm clk1]
         set gate [net_driver [$pin getNet]]
         set copies [llength [lmap other [$block getInsts] {expr {[string match "[regsub {(_copy[0-9]+)+$} [$gate getName] {}]_copy*" [$other getName]] ? $other : [continue]}}]]
-        if {$copies} {
-            lappend touched {*}[drive_far_clock_pin $pin $port1_clock_buffer]
+        if {!$copies && [$pin getNet] ni $slow_nets && [[$gate findITerm CLK] getNet] ni $slow_nets} {
+            continue
         }
+        set gate_name [regsub {(_copy[0-9]+)+$} [$gate getName] {}]
+        lappend touched {*}[drive_far_clock_pin $pin $port1_clock_buffer]
+        set gate [$block findInst $gate_name]
+        set buffer [$block findInst "[$gate getName]_drive"]
+        set net [$pin getNet]
+        set removed 0
+        foreach term [$net getITerms] {
+            set cell [$term getInst]
+            if {[$term isInputSignal] && ([string match ANTENNA_* [$cell getName]] || [string match antload* [$cell getName]])} {
+                foreach other [$cell getITerms] {
+                    if {[$other getNet] ne "NULL" && [$other getNet] ne $net} {
+                        lappend touched [$other getNet]
+                    }
+                }
+                odb::dbInst_destroy $cell
+                incr removed
+            }
+        }
+        lassign [$pin getAvgXY] - pin_x pin_y
+        set box [$inst getBBox]
+        set edge_y [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $band : [$box yMax] + $band}]
+        set keepouts [keepouts_near $inst [ord::microns_to_dbu $macro_halo] $reach]
+        set width [expr {[[$gate getMaster] getWidth] + [[$buffer getMaster] getWidth]}]
+        lassign [pin_spot $pin_x $edge_y $width keepouts $reach] spot_x spot_y orient
+        $gate setOrient $orient
+        $gate setLocation $spot_x $spot_y
+        $buffer setOrient $orient
+        $buffer setLocation [expr {$spot_x + [[$gate getMaster] getWidth]}] $spot_y
+        puts "touchup: [$gate getName] and its buffer stand at ([ord::dbu_to_microns $spot_x], [ord::dbu_to_microns $spot_y]), below or above clk1; $removed antenna cells left the net"
     }
 
-    # The read clocks' delay cells that drive a slow net
+    # The read clocks' delay cells that drive a slow net take the stronger drive of their kind, and
+    # those whose net is still slow over a long wire to a lone load then stand halfway between their
+    # own driver and that load, so that the two nets share the wire
     strengthen_clock_delay_cells $eco_clock_slew $clock_delay_steps
+    foreach entry [slow_clock_nets $eco_clock_slew] {
+        lassign $entry net driver worst
+        set loads [load_places $net]
+        if {$driver eq "" || [llength $loads] != 1 || ![string match *clkdlybuf* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set input_net [[$driver findITerm A] getNet]
+        set source [net_driver $input_net]
+        if {$source eq "NULL"} {
+            continue
+        }
+        lassign [$source getLocation] x0 y0
+        lassign [[lindex $loads 0 0] getAvgXY] - x1 y1
+        $driver setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        lappend touched $net $input_net
+        puts "touchup: [$driver getName] stands halfway between [$source getName] and [[[lindex $loads 0 0] getInst] getName]"
+    }
 
     # Each read's buffer, and a pad where needed, for its window at all three corners
     lappend touched {*}[size_read_windows $read_buffer_choices $read_pad_choices slow $touchup_hold_margins]
 }
 
-# Size the reads again on their new wires where a window misses its margins
-extract_corners pass1
-set figures(pass1) [measure pass1]
-set missed 0
-foreach corner [dict keys $touchup_hold_margins] {
-    if {[dict get $figures(pass1) hold_$corner] < [dict get $touchup_hold_margins $corner] - $touchup_tolerance} {
-        set missed 1
+# Size the reads again on their new wires while a window misses its margins by more than the
+# tolerance below, up to two more passes: moved clock cells change the read flops' clock, and each
+# pass's new wires move the windows a little
+set window_tolerance 0.002
+for {set pass 2} {$pass <= 3} {incr pass} {
+    set previous [expr {$pass - 1}]
+    extract_corners pass$previous
+    set figures(pass$previous) [measure pass$previous]
+    set missed [expr {[dict get $figures(pass$previous) setup] < $eco_setup_margin - $window_tolerance}]
+    foreach corner [dict keys $touchup_hold_margins] {
+        if {[dict get $figures(pass$previous) hold_$corner] < [dict get $touchup_hold_margins $corner] - $window_tolerance} {
+            set missed 1
+        }
     }
-}
-if {$missed || [dict get $figures(pass1) setup] < $eco_setup_margin - $touchup_tolerance} {
-    change_pass 2 {
+    if {!$missed} {
+        break
+    }
+    change_pass $pass {
         lappend touched {*}[size_read_windows $read_buffer_choices $read_pad_choices slow $touchup_hold_margins]
     }
 }
