@@ -1056,14 +1056,16 @@ flow's own timing of the final layout at ss (setup) and ff (hold).
        flops' clock broke setup and was undone, leaving clock nets over the
        limit.
      - medium
-     - In part. The closing ECO (commit f2df7ed) merges the copies back
-       into each gate, stands it beside its clock's driver and drives
-       ``clk1`` from a ``clkbuf_16`` beside it, and gives the read clocks'
-       slow delay cells the stronger drive: the project's clock check went
-       from 34 pins on 11 nets over 200 ps at ss (worst 493 ps, run F) to 7
-       pins on 5 nets (worst 285 ps, run G). The ``clk1`` wires that cross
-       the macros, ``u_field1``'s gate clock and one delay cell stay over.
-     - signoff/pending; ``make check-clocks``
+     - Fixed. The closing ECO merges the copies back into each gate and
+       drives ``clk1`` from a ``clkbuf_16`` beside it, and gives the read
+       clocks' slow delay cells the stronger drive (commit f2df7ed: 7 pins
+       on 5 nets over 200 ps at ss in run G, from 34 on 11 and 493 ps in
+       run F); then gate and buffer stand at the macro's edge facing the
+       band, below or above ``clk1``, with the copies' antenna cells off
+       the net, and the one delay cell still slow stands halfway between
+       its driver and its load (commit 5397d25). The project's clock check
+       passes at every corner in run K.
+     - ``make check-clocks`` (run K)
    * - L4
      - A scan chain ended on a read-data flop, which the read's delay cells
        clock 2.5 ns after the others; the flop at ``scan_out`` is a port

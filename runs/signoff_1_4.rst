@@ -453,3 +453,150 @@ layout at ss (run G's own checks).
 
 The 80 MHz grade is signed off (run H) but not released; the release
 waits for the clock-path slew at ss (signoff/pending, clock_slew_port1).
+
+Closing ECO, second version: commit 5397d25
+-------------------------------------------
+
+Run I showed that the release needs the project's clock check to pass at
+ss, so the closing ECO took on run G's five clock nets over 200 ps. Trials
+on the ECO stage's routed layout (the same as run F's and run G's), flow
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup at ss
+     - Hold at tt, ff
+     - Limit violations
+     - Clock nets over 200 ps
+   * - 5
+     - Every port-1 gate with copies or a slow net (five) stands with its
+       ``clkbuf_16`` at the macro's edge that faces the band, below or
+       above ``clk1``, so that the wire over the macro is the only long
+       one; the 12 to 14 antenna cells that each gate's copies had leave
+       the ``clk1`` net (the router's own antenna cure then left no
+       violation); every read-clock delay cell on a slow net stands beside
+       its lone load
+     - +0.246 ns
+     - +0.081, +0.072 ns
+     - 6: a net rerouted beside the moved delay cells
+     - 0
+   * - 6
+     - The delay cells take the stronger drive first, and only one whose
+       net stays slow moves (``u_field2``'s split read clock)
+     - +0.315 ns
+     - +0.080, +0.076 ns
+     - 0
+     - 1: the read gate's own net, which the move had lengthened (213 ps)
+   * - 7
+     - That delay cell stands halfway between its driver and its load
+     - +0.325 ns
+     - +0.079, +0.076 ns
+     - 0
+     - 0
+   * - 8
+     - The reads are sized again after each route, up to twice, while a
+       window misses its margin by more than 2 ps (one read had come out
+       of the route at +0.076 ns at ff)
+     - +0.325 ns
+     - +0.079, +0.078 ns
+     - 0
+     - 0
+
+Moving the delay cell changes the split read flops' clock, so the first
+pass's sizing, on the old wires, misses (setup +0.006 ns after its route);
+the second pass, on the new wires, restores the windows, and the third
+trims the last read.
+
+Run K: commit 9e9ecc5
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` on the second version of
+the closing ECO (only the closing ECO and the stages after it ran again).
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 136 s
+   PASS  clocks       16 of 16 items passed, 223 s
+   PASS  drc          3 of 3 items passed, 966 s
+   PASS  faults       1 of 1 items passed, 126 s
+   SIGNOFF PASS stabilizer: 31 passed; not applicable: frozen, levels, record
+   SIGNOFF OPEN stabilizer_100mhz (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+   own-checks: 6 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (80 MHz)
+     - Run G
+     - Run K
+     - Worst path in run K
+   * - Setup at ss
+     - +0.283 ns
+     - +0.291 ns
+     - ``u_field2.u_macro/dout0[18]`` to ``u_field2.read_data[18]``
+   * - Hold at ff
+     - +0.071 ns
+     - +0.070 ns
+     - ``u_field7.u_macro/dout0[11]`` to ``u_field7.read_data[11]``
+   * - Hold at tt
+     - +0.083 ns
+     - +0.083 ns
+     - ``u_field5.u_macro/dout0[25]`` to ``u_field5.read_data[25]``
+   * - Hold at ss
+     - +0.406 ns
+     - +0.417 ns
+     -
+   * - Port skew in shift at ss
+     - 0.347 ns
+     - 0.347 ns
+     -
+   * - SRAM ``clk0`` pulse width at ss, ff
+     - +0.663, +0.655 ns
+     - +0.663, +0.655 ns
+     -
+   * - Power on the workload
+     - 109.5 mW
+     - 109.5 mW: clock network 18.2, sequential 19.1, combinational
+       19.8, SRAMs 52.4, leakage 1.1
+     -
+   * - Static IR drop
+     - 0.52%
+     - 0.52%
+     -
+   * - Cells
+     - 51,622 placed, 554,270 um2
+     - 41,270 synthesized, 51,580 placed, 554,163 um2
+     -
+   * - Project's clock check at ss
+     - 7 pins on 5 nets over 200 ps
+     - none over (9 of 9 sessions pass)
+     -
+
+Hold at ff meets the requirements' +0.07 ns by 0.2 ps; the flow's own
+timing read it as +0.078 ns.
+
+100 MHz: setup -1.263 ns (470 endpoints: the core paths and the reads),
+``clk0`` low phase -0.587 ns at ss and -0.595 ns at ff, all on the pending
+list; hold +0.083 ns at tt and +0.070 ns at ff; power 136.5 mW, IR drop
+0.65%.
+
+The pending row for the clock-path slew was removed after run K (commit
+3306150).
+
+Run L: commit 3306150, release bars
+-----------------------------------
+
+``signoff run signoff/stabilizer.toml --release`` on run K's build, after
+the clock-slew row left the pending list.
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 143 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS stabilizer: 32 passed; not applicable: frozen, levels
+
+The 80 MHz configuration passes the release bars. Release 1.4 is not
+released: its 100 MHz grade stays open (signoff/pending).

@@ -20,42 +20,40 @@ kit's netlist at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 typical estimate, and rebuilds the layout for them.
 
 **The 80 MHz grade is signed off on the measured views: SIGNOFF PASS**
-(run H, commit 7bd7277, `runs/signoff_1_4.rst`), with setup +0.283 ns at
-ss and hold +0.071 ns at ff and +0.083 ns at tt, over the requirements'
-+0.20 and +0.07 ns targets. It is not released: the release run (run I)
-fails one planted-fault item, since the project's own clock check, whose
-fault it is, fails on the clean layout (clock-path slew at ss, below). The
-100 MHz grade cannot close with
-this macro: its measured read takes 6.4 ns at ss after the clock's fall,
-against a 4.8 ns low phase; it stays open on the pending list.
+(run K, commit 9e9ecc5, `runs/signoff_1_4.rst`), with setup +0.291 ns at
+ss and hold +0.070 ns at ff and +0.083 ns at tt, meeting the requirements'
++0.20 and +0.07 ns targets, and the project's own checks pass 6 of 6.
+Its configuration also passes the release bars (`--release`, run L on commit
+3306150: SIGNOFF PASS, 32 passed, all eight planted faults caught). The
+100 MHz grade cannot close with this macro: its measured
+read takes 6.4 ns at ss after the clock's fall, against a 4.8 ns low phase;
+its sign-off is SIGNOFF OPEN, every miss on the pending list.
 
 ![Routed layout of the stabilizer](doc/images/stabilizer.png)
 
-(Picture: the layout of commit 6a403ef, with the closing ECO.)
+(Picture: the layout of commit 9e9ecc5, after the closing ECO.)
 
 ## Targets and results
 
 Figures from `make signoff SIGNOFF_ARGS=--record THREADS=8` on commit
-6a403ef (run G of `runs/signoff_1_4.rst`, `runs/signoff.csv`), whose only
-80 MHz failures were two pending rows with nothing left under them; run H
-(`signoff run signoff/stabilizer.toml --record` on commit 7bd7277, the
-same layout, those rows removed) gives the verdict. Run F's figures (commit
-862c9f7, before the closing ECO) and release 1.3's (on the kit's typical
-SRAM view) in brackets.
+9e9ecc5 (run K of `runs/signoff_1_4.rst`, `runs/signoff.csv`); run F's
+(commit 862c9f7, before the closing ECO) and release 1.3's (on the kit's
+typical SRAM view) in brackets.
 
 | Target | 80 MHz grade (`signoff/stabilizer.toml`) | 100 MHz grade (`signoff/stabilizer_100mhz.toml`) |
 |---|---|---|
-| Whole sign-off | **SIGNOFF PASS**, 31 passed (run H): DRC, LVS, bench 16 of 16, mutants, equivalence, gate simulation, faults 1 of 1, rebuilt 4 of 4, electrical 13 of 13, slack 39 of 39, clocks 16 of 16 | **SIGNOFF OPEN** expected with the rows removed: run G gave FAIL, 27 passed, `slack` open (on the pending list) and `clocks` failed only on the removed port-skew row |
-| Setup at ss (375 ps setup uncertainty, 625 ps from a fall to a rise for the 48/52 duty) | +0.283 ns, an SRAM read of `u_field2` (target at least +0.20: met) [run F +0.190; 1.3 +1.260] | -1.280 ns: core paths (slot cycle to the window) and all 320 reads, 467 endpoints [+0.314] |
-| Hold at ff, and at tt | +0.071 ns at ff (target at least +0.07: met) [run F +0.056; 1.3 +0.088]; +0.083 ns at tt [run F -0.016] | the same |
+| Whole sign-off | **SIGNOFF PASS**, 31 passed: DRC, LVS, bench 16 of 16, mutants, equivalence, gate simulation, faults 1 of 1, rebuilt 4 of 4, electrical 13 of 13, slack 39 of 39, clocks 16 of 16 | **SIGNOFF OPEN**, 28 passed; `slack` open (on the pending list) |
+| Release bars (`--release`) | **SIGNOFF PASS**, 32 passed (run L, commit 3306150): faults 8 of 8, record 18 of 18 | not run: the grade is open |
+| Setup at ss (375 ps setup uncertainty, 625 ps from a fall to a rise for the 48/52 duty) | +0.291 ns, an SRAM read of `u_field2` (target at least +0.20: met) [run F +0.190; 1.3 +1.260] | -1.263 ns: core paths (slot cycle to the window) and all 320 reads, 470 endpoints [+0.314] |
+| Hold at ff, and at tt | +0.070 ns at ff (target at least +0.07: met, by 0.2 ps) [run F +0.056; 1.3 +0.088]; +0.083 ns at tt [run F -0.016] | the same |
 | Port skew in shift | 0.347 ns at ss against 1.5 ns [run F 2.697] | the same |
 | `dout0` slew | every pin under the block's 1.5 ns limit (70 over in run A) | the same |
 | SRAM clock low phase against the measured minimum | +0.663 ns at ss | -0.587 ns at every macro `clk0` (4.8 ns against 5.56 ns) |
 | Power on the workload (SRAMs from the measured views) | 109.5 mW (target at most 113): clock network 18.2, sequential 19.1, combinational 19.8, SRAMs 52.4 [108.2] | 136.5 mW |
 | Static IR drop, at most 3% a rail | 0.52% [0.51%] | 0.65% |
-| Cells, cell area | 41,270 synthesized, 51,622 placed, 554,270 um2 [41,659, 52,965, 562,581] | the same |
+| Cells, cell area | 41,270 synthesized, 51,580 placed, 554,163 um2 [41,659, 52,965, 562,581] | the same |
 | Global-route overflow | 1,785 tracks on 1,239 edges at the global route [126]; the detailed route is clean | the same |
-| Clock-path slew at ss, project's check | 7 pins on 5 nets over 200 ps, worst 285 ps [run F 34 pins on 11 nets, 493 ps] | the same |
+| Clock-path slew at ss, project's check | none over 200 ps [run F 34 pins on 11 nets, 493 ps] | the same |
 
 Shared by both grades: the 3:2 die of 2,127.48 x 1,418.32 um with ten
 macros at their places, all 163 signal pins at release 1.1's shapes,
@@ -88,12 +86,14 @@ own SRAM model checks cannot finish on this netlist (below).
 ## Status
 
 Release 1.3 is commit d838a12, signed off at both grades on the kit's SRAM
-view (`runs/release_1_3.rst`). Release 1.4 is not released.
+view (`runs/release_1_3.rst`). Release 1.4 is not released, since its
+100 MHz grade is open; its 80 MHz configuration passes the release bars.
 
 Closed in release 1.4 so far:
 
-- The 80 MHz grade: SIGNOFF PASS on the measured SRAM views (run H,
-  commit 7bd7277), with the requirements' setup and hold targets met.
+- The 80 MHz grade: SIGNOFF PASS on the measured SRAM views (runs H and
+  K), with the requirements' setup and hold targets met, the project's own
+  checks 6 of 6 (run K), and SIGNOFF PASS with the release bars (run L).
 - The SRAM macro measured at the three sign-off corners and its views
   built from the measurements, with the SRAM steps' tools in
   `tools/README.rst` and a view check that its planted fault fails.
@@ -107,32 +107,29 @@ Closed in release 1.4 so far:
   gate and the macro clock is fed 0.7 ns early; the block asks for a 48/52
   clock duty (`doc/integration.rst`). The sign-off's 80 MHz setup went
   from -4.213 ns (release 1.3's layout on the measured views, `--only
-  timing`) to +0.087 ns (run A), +0.190 ns (run F) and +0.283 ns (run G).
+  timing`) to +0.087 ns (run A), +0.190 ns (run F) and +0.291 ns (run K).
 - A closing ECO on the routed design (`make touchup`): it times ss, tt and
-  ff at once and sizes every read buffer for its window (tt hold from
-  -0.016 to +0.083 ns, ff hold from +0.056 to +0.071 ns at sign-off), moves
-  a flop that may stand there to each scan chain end that a read-data flop
-  held (shift port skew from 2.697 to 0.347 ns), merges the port-1 gates'
-  copies and drives their `clk1` from a buffer, and strengthens the read
-  clocks' slow delay cells.
+  ff at once and sizes every read buffer for its window, again after each
+  route (tt hold from -0.016 to +0.083 ns, ff hold from +0.056 to
+  +0.070 ns at sign-off), moves a flop that may stand there to each scan
+  chain end that a read-data flop held (shift port skew from 2.697 to
+  0.347 ns), merges the port-1 gates' copies and drives `clk1` from a
+  buffer at the macro's edge, and strengthens or moves the read clocks'
+  slow delay cells (clock nets over 200 ps at ss: 11 in run F, none in
+  run K).
 - The `dout0` slew: the chains that placement's repair had left on `dout0`
   are taken away and each read buffer is fixed on the free spot nearest
   its pin, so no pin is over the 1.5 ns limit (70 were in run A).
 - Review findings M-1 to M-3, N-1 to N-5, Z1 to Z7, X1 to X5 and L1 to L6,
-  each with its fix or the reason for none (`doc/design_review.rst`; L3 is
-  fixed in part and L5 stays open).
+  each with its fix or the reason for none (`doc/design_review.rst`; L5
+  stays open).
 
-Open, each in `signoff/pending`:
+Open (with a row in `signoff/pending` where the sign-off judges it):
 
-- The 80 MHz release run (`signoff run signoff/stabilizer.toml --release`,
-  run I on commit 4ee0b06) fails `faults` on `clock_slew_limit`: the
-  fault's command, `make check-clocks`, must pass on the clean layout, and
-  it fails there at ss (next item). Every other group passes, among them
-  the release's record and mutant bars.
 - The 100 MHz grade: the read (6.4 ns at ss after the fall) does not fit
   the 4.8 ns low phase, the macro's measured minimum low phase (5.56 ns) is
-  over it, and the layout is repaired to the 80 MHz period (setup -1.280 ns
-  in run G). Closing it needs a faster macro or a read that takes a whole
+  over it, and the layout is repaired to the 80 MHz period (setup -1.263 ns
+  in run K). Closing it needs a faster macro or a read that takes a whole
   cycle (a latency change).
 - The sign-off's `sram_256x32` logic and arc checks cannot finish on the
   macro's 144,000-device netlist (`tool:` rows; run again alone on
@@ -141,13 +138,8 @@ Open, each in `signoff/pending`:
   hold item by 0.7 ps. The reduced netlist that the characterization uses
   was never compared with the whole one, since no whole-netlist read
   finished.
-- Clock nets over the 200 ps clock-path limit in the project's clock check
-  at ss (own checks 5 of 6): 7 pins on 5 nets in run G, worst 285 ps (34
-  pins on 11 nets, 493 ps in run F). Three port-1 `clk1` wires run about
-  440 um over their macros, where no repeater can stand; `u_field1`'s
-  port-1 gate stands 600 um from its leaf driver; one read-clock delay
-  cell's copy in `u_field2`. The sign-off's clock-slew item, on register
-  clock pins, passes (112 ps).
+- Hold at ff meets its +0.07 ns target by 0.2 ps; the flow's own timing
+  reads it 8 ps higher, so a later layout change can take it under.
 - Global-route overflow rose to 1,785 tracks (126 in release 1.3) with the
   read buffers fixed at the pins; the detailed route is clean.
 - Two mutants of the port-1 gate's enable survive the bench (port 1
