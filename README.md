@@ -129,8 +129,10 @@ Open (with a row in `signoff/pending` where the sign-off judges it):
 - The 100 MHz grade: the read (6.4 ns at ss after the fall) does not fit
   the 4.8 ns low phase, the macro's measured minimum low phase (5.56 ns) is
   over it, and the layout is repaired to the 80 MHz period (setup -1.263 ns
-  in run K). Closing it needs a faster macro or a read that takes a whole
-  cycle (a latency change).
+  in run K). Closing it needs a faster macro, a read that takes a whole
+  cycle (a latency change), or a clock duty with a longer low phase (about
+  30/70, which the read and the macro's 5.56 ns minimum low phase would
+  fit) with the layout repaired to the 10 ns period; none was tried.
 - The sign-off's `sram_256x32` logic and arc checks cannot finish on the
   macro's 144,000-device netlist (`tool:` rows; run again alone on
   2026-12-26, each stopped at its 30-minute time-out at every corner);
