@@ -393,6 +393,48 @@ ss, since port 1's access device holds it against its own bit line. The
 wrapper now clocks port 1 while the core is in reset, so that its flops
 load ``csb1`` high (``rtl/sram_256x32.sv``).
 
+Read after a short high phase
+-----------------------------
+
+The 100 MHz grade runs ``clk`` at 38/62, so the macro precharges for 3.6 ns
+at the worse phase, less than the 4.5 ns of the read decks. The step
+``short_high`` of ``sram/characterize.py`` runs the read deck at each grid
+point with a 3.5 ns high phase before every read and the same 10 ns low
+phase (run of 2026-12-26, ss and tt, six decks side by side, 720 to 825 s
+each; ff was not run, since hold does not depend on the high phase and
+every stage is faster there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, ``clk0`` slew, ``dout0`` load
+     - t_fd after 4.5 ns
+     - t_fd after 3.5 ns
+     - Change
+   * - ss, 0.05 ns, 2 fF
+     - 6.350 ns
+     - 6.341 ns
+     - -9.3 ps
+   * - ss, 0.05 ns, 30 fF
+     - 6.498 ns
+     - 6.488 ns
+     - -9.4 ps
+   * - ss, 0.4 ns, 2 fF
+     - 6.411 ns
+     - 6.395 ns
+     - -16.0 ps
+   * - ss, 0.4 ns, 30 fF
+     - 6.558 ns
+     - 6.542 ns
+     - -15.7 ps
+   * - tt, all four points
+     - 3.757 to 3.916 ns
+     - 3.757 to 3.916 ns
+     - -0.1 to +0.3 ps
+
+t_min after the next rise changed by less than 1 ps. The views' t_fd
+therefore bounds a read after any high phase from 3.5 ns up.
+
 What was not run
 ----------------
 

@@ -124,13 +124,16 @@ def short_writes(deck, count):
 
 
 # Read sequence: t_fd at three falls, t_min after two rises, read energy, pin capacitance, leakage
-def read_deck(corner, clock_slew, load, full=False):
+def read_deck(corner, clock_slew, load, full=False, high=None):
     words = [(FIRST, PATTERN), (PARTNER, INVERSE), (SAME_COLUMN, PATTERN)]
     cycles, count = written_first([Cycle(csb=1, address=FIRST), Cycle(csb=0, address=FIRST),
                                    Cycle(csb=0, address=PARTNER), Cycle(csb=0, address=SAME_COLUMN)], words)
     deck = Deck(corner, cycles, {}, clock_slew=clock_slew, load=load, full=full)
     short_writes(deck, count)
     first, partner, same = count + 1, count + 2, count + 3
+    if high is not None:
+        for k in (first, partner, same):
+            deck.highs[k], deck.periods[k] = high, high + deck.period - deck.high
     half = corner.vdd / 2
     lines = []
     previous = {partner: PATTERN, same: INVERSE}
@@ -289,6 +292,8 @@ PULSE_DECKS = {("low", "ss"): 2}
 PULSE_RANGE = {("high", "ss"): (0.4, 2.4), ("high", "tt"): (0.3, 1.8), ("high", "ff"): (0.2, 1.2),
                ("low", "ss"): (2.5, 7.0), ("low", "tt"): (1.5, 4.5), ("low", "ff"): (1.0, 3.0)}
 WIDE_HIGH = 4.5
+# The 100 MHz grade's high phase at its worse duty (38/62 less 2% of the period), less 0.1 ns
+SHORT_HIGH = 3.5
 WIDE_LOW = 10.0
 READ_SETTLED = {"ss": 6.8, "tt": 4.2, "ff": 2.8}
 
@@ -704,6 +709,13 @@ def main():
                 name = "midpoint_%s" % corner.process
                 deck = read_deck(corner, MID_SLEW, MID_LOAD)
                 futures.append(pool.submit(one, name, deck, lambda f, x, c=corner, d=deck: read_figures(c, d, f, x)))
+            if "short_high" in steps:
+                # Reads after the 100 MHz grade's shortest high phase, at the grid's corners
+                for clock_slew in CLOCK_SLEWS:
+                    for load in LOADS:
+                        name = "short_high_%s_s%g_c%g" % (corner.process, clock_slew, load)
+                        deck = read_deck(corner, clock_slew, load, high=SHORT_HIGH)
+                        futures.append(pool.submit(one, name, deck, lambda f, x, c=corner, d=deck: read_figures(c, d, f, x)))
             if "full" in steps:
                 name = "full_%s" % corner.process
                 deck = read_deck(corner, MID_SLEW, MID_LOAD, full=True)

@@ -15,7 +15,7 @@ sram-wire-load:
 # whole netlist read the sweeps' results, so they come second (about 90 minutes on 12 cores)
 sram-characterize:
 	$(call logged,python3 sram/characterize.py --out $(SRAM_BUILD)/char --jobs $(SRAM_JOBS) --corners $(SRAM_CORNERS) \
-	    --steps sweep$(comma)pulse$(comma)energy$(comma)leak$(comma)read$(comma)port1$(comma)full,sram_characterize)
+	    --steps sweep$(comma)pulse$(comma)energy$(comma)leak$(comma)read$(comma)short_high$(comma)port1$(comma)full,sram_characterize)
 	$(call logged,python3 sram/characterize.py --out $(SRAM_BUILD)/char --jobs $(SRAM_JOBS) --corners $(SRAM_CORNERS) \
 	    --steps agree,sram_agreement)
 	python3 sram/characterize.py --out $(SRAM_BUILD)/char --measured sram/measured.json
