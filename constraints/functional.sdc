@@ -1,9 +1,10 @@
 # Functional mode, either grade
 #
-# The grade's file sets core_period, dilation_delay and crossing_bound, then sources this one.
+# The grade's file sets core_period, core_high, dilation_delay and crossing_bound, then sources this
+# one.
 
 # Core clock
-create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name clk -period $core_period -waveform [list 0.0 $core_high] [get_ports clk]
 
 # Register-port clock, asynchronous to the core clock
 create_clock -name reg_clk -period 50.0 [get_ports reg_clk]

@@ -1,10 +1,10 @@
 # Implementation constraints, both modes at once
 #
-# The file that sources this one sets core_period, dilation_delay and crossing_bound first:
+# The file that sources this one sets core_period, core_high, dilation_delay and crossing_bound first:
 # flow.sdc for the layout, synth.sdc for synthesis.
 
 # Core clock
-create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name clk -period $core_period -waveform [list 0.0 $core_high] [get_ports clk]
 
 # Register-port clock, asynchronous to the core clock
 create_clock -name reg_clk -period 50.0 [get_ports reg_clk]

@@ -8,9 +8,9 @@
 set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Duty cycle: the block needs 48/52 or better at clk. The SRAMs read in the low phase, from the fall
-# of clk0 to the read-data flops' next rise, so those paths also carry the 2% of the period that the
-# worse phase loses.
+# Duty cycle: clk must stay within 2% of the period of the grade's high phase (48/52 or better at
+# 80 MHz, 38/62 within two points at 100 MHz). The SRAMs read in the low phase, from the fall of clk0
+# to the read-data flops' next rise, so those paths also carry the 2% that the worse phase loses.
 set core_clock_period [get_property [get_clocks clk] period]
 set_clock_uncertainty -setup -fall_from [get_clocks clk] -rise_to [get_clocks clk] [expr {0.375 + 0.02 * $core_clock_period}]
 

@@ -7,5 +7,6 @@
 set core_period 12.5
 set dilation_delay 8.1
 set crossing_bound 12.5
+set core_high 6.25
 
 source constraints/implementation.sdc

@@ -810,22 +810,27 @@ holds until t_min after the next rise. The measured figures
      - 1.29 ns
      -
 
-The read therefore has the low phase less its uncertainty, not the period:
-at 80 MHz 6.25 ns, less 0.375 ns of uncertainty and 0.25 ns for the duty
-cycle (the block needs 48/52 or better at ``clk``, and the constraints time
-paths from a fall to a rise at the worse phase), is 5.6 ns, while t_fd alone
-takes 6.4 ns at ss. The read-data flops take the difference from the hold
-window. They stand at the ``dout0`` pins, and their clock runs through three
-delay cells behind their gate (about 2.3 ns at ss and 0.9 ns at ff); with the
-macro clock's advance the read has about 2.6 ns more at ss. At ff the window
-is t_min (1.29 ns, less 5% derate) plus the flop's negative hold, less the
-50 ps of uncertainty, and the skew of about 1.2 ns stays inside it. The
-paths that the read-data flops launch had more than 4 ns at 80 MHz and give
-up the skew.
+The read therefore has the low phase less its uncertainty, not the period.
+The block needs a low phase of at least 6.0 ns at ``clk`` in either grade:
+at 80 MHz the clock runs at 50/50 and at 100 MHz at 38/62, each within 2
+points, and the constraints time the paths from a fall to a rise at the
+worse phase (6.25 ns less 0.25 ns, and 6.2 ns less 0.2 ns). Less 0.375 ns of
+uncertainty this leaves 5.6 ns in both grades, while t_fd alone takes 6.4 ns
+at ss. The read-data flops take the difference from the hold window. They
+stand at the ``dout0`` pins, and their clock runs through three delay cells
+behind their gate (about 2.3 ns at ss and 0.9 ns at ff); with the macro
+clock's advance the read has about 2.6 ns more at ss. At ff the window is
+t_min (1.29 ns, less 5% derate) plus the flop's negative hold, less the
+50 ps of uncertainty, and the skew of about 1.2 ns stays inside it.
 
-At 100 MHz the low phase is 5.0 ns less 0.575 ns, and no skew inside the ff
-window closes a 6.4 ns read: the 100 MHz grade misses at the SRAM reads and
-is on the pending list. The layout is repaired to the 80 MHz period.
+A 38/62 clock shortens the precharge to 3.6 ns at the worse phase. A read
+after a 3.5 ns high phase settled 9 to 16 ps sooner at ss than after
+4.5 ns, and the same at tt, so the views' t_fd bounds both grades. The
+macro's minimum high phase (2.0 ns at ss) leaves room below that.
+
+The paths that the read-data flops launch give up the skew. The layout is
+repaired to the 100 MHz period, whose bounds hold the 80 MHz ones, so those
+paths keep their slack at 80 MHz.
 
 The macro's measured energy at tt is 39.3 pJ a read, 42.6 pJ a write and
 8.3 pJ a deselected cycle that is clocked. The wrapper's gate clocks the
