@@ -115,6 +115,7 @@ if {!$finishing} {
     global_connect
     global_route -end_incremental
     detailed_route -output_drc [report_path eco drc.rpt] -verbose 1
+    route_violations_again eco drc.rpt 3
     fill_again
 
     write_db [file join $eco_dir round[expr {$round + 1}].odb]
@@ -146,6 +147,7 @@ if {[llength $detours]} {
     }
     global_route -end_incremental
     detailed_route -output_drc [report_path eco drc.rpt] -verbose 1
+    route_violations_again eco drc.rpt 3
     fill_again
 }
 

@@ -133,25 +133,7 @@ proc change_pass {pass body} {
     global_route -end_incremental
     detailed_route -output_drc [report_path touchup drc_pass$pass.rpt] -verbose 1
 
-    # Nets that the router leaves in a violation are routed again from scratch, up to twice
-    for {set retry 1} {$retry <= 2} {incr retry} {
-        set report [open [report_path touchup drc_pass$pass.rpt] r]
-        set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
-        close $report
-        if {![llength $names]} {
-            break
-        }
-        global_route -start_incremental
-        foreach name $names {
-            set net [$block findNet [string range $name 4 end]]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental
-        puts "touchup: pass $pass, [llength $names] nets in violations routed again"
-        detailed_route -output_drc [report_path touchup drc_pass$pass.rpt] -verbose 1
-    }
+    route_violations_again touchup drc_pass$pass.rpt 2
     fill_again
     puts "touchup: pass $pass changed [llength $changed] cells and routed [llength $nets] nets again"
 }

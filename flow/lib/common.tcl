@@ -160,6 +160,30 @@ proc fill_again {} {
     set_placement_padding -masters $tie_cell -left 1 -right 1
 }
 
+# Route the nets that a detailed route leaves in violations again from scratch. The router stops a
+# call whose count falls too slowly, and a fresh start on those nets alone converges.
+proc route_violations_again {stage report_name retries} {
+    set block [ord::get_db_block]
+    for {set retry 1} {$retry <= $retries} {incr retry} {
+        set report [open [report_path $stage $report_name] r]
+        set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+        close $report
+        if {![llength $names]} {
+            return
+        }
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet [string range $name 4 end]]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        puts "$stage: [llength $names] nets in violations routed again ($retry of $retries)"
+        detailed_route -output_drc [report_path $stage $report_name] -verbose 1
+    }
+}
+
 # Master and place of every cell
 proc cell_states {} {
     set states [dict create]
