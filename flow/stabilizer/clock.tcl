@@ -191,7 +191,10 @@ proc closest_in_time {drivers pin_x pin_y reach delay target} {
             set best_error $error
         }
     }
-    return $best
+    if {$best eq ""} {
+        return {}
+    }
+    return [list $best $best_error]
 }
 
 # The instance that drives a net
@@ -224,14 +227,19 @@ foreach {inst term gate} $sram_clock_pins {
     set sram_targets([$inst getName]) $target
 
     lassign [$term getAvgXY] - pin_x pin_y
-    # Look twice as far where no tree buffer stands within reach of the pin
-    set best [closest_in_time $tree_drivers $pin_x $pin_y $reach $sram_clock_gate_delay $target]
-    if {$best eq ""} {
-        set best [closest_in_time $tree_drivers $pin_x $pin_y [expr {2 * $reach}] $sram_clock_gate_delay $target]
-        puts "clock: no tree buffer within $sram_clock_reach um of [$inst getName] clk0, looking twice as far"
-    }
-    if {$best eq ""} {
+    # Look twice as far where no tree buffer within reach of the pin comes near the target. The
+    # leaves beside a macro can all stand a level deeper than its registers' mean.
+    lassign [closest_in_time $tree_drivers $pin_x $pin_y $reach $sram_clock_gate_delay $target] best error
+    lassign [closest_in_time $tree_drivers $pin_x $pin_y [expr {2 * $reach}] $sram_clock_gate_delay $target] far far_error
+    set sram_reach([$inst getName]) $reach
+    if {$far eq ""} {
         error "clock: no tree buffer within [expr {2 * $sram_clock_reach}] um of [$inst getName] clk0"
+    }
+    if {$best eq "" || $far_error < $error - $sram_clock_tolerance} {
+        puts [format "clock: no tree buffer within %g um of %s clk0 comes within %.0f ps of its target, looking twice as far" \
+            $sram_clock_reach [$inst getName] [expr {1000 * $sram_clock_tolerance}]]
+        set best $far
+        set sram_reach([$inst getName]) [expr {2 * $reach}]
     }
 
     [$gate findITerm CLK] connect [[$best findITerm X] getNet]
@@ -248,7 +256,8 @@ foreach {inst term gate} $sram_clock_pins {
     set feed [net_driver [[$gate findITerm CLK] getNet]]
     set delay [expr {[clock_arrival [$inst getName]/clk0] - [clock_arrival [$feed getName]/X]}]
     lassign [$term getAvgXY] - pin_x pin_y
-    set best [closest_in_time [concat [list $feed] $tree_drivers] $pin_x $pin_y $reach $delay $sram_targets([$inst getName])]
+    set best [lindex [closest_in_time [concat [list $feed] $tree_drivers] $pin_x $pin_y $sram_reach([$inst getName]) $delay \
+        $sram_targets([$inst getName])] 0]
     if {$best ne "" && $best ne $feed} {
         [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect [[$best findITerm X] getNet]

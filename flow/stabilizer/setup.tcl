@@ -156,6 +156,7 @@ set sram_read_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
 set sram_clock_reach 150
+set sram_clock_tolerance 0.2
 
 # Hold slack kept at both corners for the routed wires, and on the extracted wires in the ECO, with
 # room for the difference between the flow's extraction and sign-off's
