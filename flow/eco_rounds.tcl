@@ -61,7 +61,8 @@ proc limit_count {figures} {
 # A round ends worse when it makes one of the figures worse and none better, or when it takes worst
 # setup at ss or worst hold from met to failing. The figures are the limit violations with the slow
 # clock nets, worst setup and TNS at ss and worst hold; a slack or TNS counts only when it moves by
-# more than 10 ps, the rounds' own spread on an unchanged net. A round that trades setup for limits is
+# more than 10 ps, the rounds' own spread on an unchanged net, and a slack within that spread of zero
+# was not met. A round that trades setup for limits is
 # kept, as the first round must be to bring the clock nets under the slew limit, and a round that
 # meets the targets is never undone. The stage itself fails if the layout it hands on misses.
 proc ends_worse {before after} {
@@ -76,7 +77,7 @@ proc ends_worse {before after} {
     }
     set broken 0
     foreach key {setup hold} {
-        if {[dict get $before $key] >= 0 && [dict get $after $key] < 0} {
+        if {[dict get $before $key] >= 0.010 && [dict get $after $key] < 0} {
             set broken 1
         }
     }
