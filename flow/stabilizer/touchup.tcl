@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 set port1_band_gap 3.0
 set port1_spot_reach 40.0
 
+# A read clock's delay cell drives a long wire through this buffer beside it
+set clock_wire_buffer sky130_fd_sc_hd__clkbuf_8
+
 change_pass 1 {
     # Keep the SRAM read-data flops, clocked late on purpose, off the scan chains' ends, where they
     # would be port registers of the shift mode
@@ -91,23 +94,59 @@ change_pass 1 {
 }
 
 # Size the reads again on their new wires while a window misses its margins by more than the
-# tolerance below, up to two more passes: moved clock cells change the read flops' clock, and each
-# pass's new wires move the windows a little
+# tolerance below, up to three more passes: moved clock cells change the read flops' clock, and each
+# pass's new wires move the windows a little. The first of them also takes the clock nets that are
+# still over the limit with one load: a delay cell there drives the wire through a buffer beside it,
+# since its drive is weak by design, and a gate's copy stands beside its lone register. The tree's
+# taps are left as the ECO balanced them.
 set window_tolerance 0.002
-for {set pass 2} {$pass <= 3} {incr pass} {
+set clock_passes 0
+for {set pass 2} {$pass <= 4} {incr pass} {
     set previous [expr {$pass - 1}]
     extract_corners pass$previous
     set figures(pass$previous) [measure pass$previous]
+    set slow_clocks [expr {!$clock_passes && [dict get $figures(pass$previous) slow_clock_nets] > 0}]
     set missed [expr {[dict get $figures(pass$previous) setup] < $eco_setup_margin - $window_tolerance}]
     foreach corner [dict keys $touchup_hold_margins] {
         if {[dict get $figures(pass$previous) hold_$corner] < [dict get $touchup_hold_margins $corner] - $window_tolerance} {
             set missed 1
         }
     }
-    if {!$missed} {
+    if {!$missed && !$slow_clocks} {
         break
     }
     change_pass $pass {
+        if {$slow_clocks} {
+            incr clock_passes
+            foreach entry [slow_clock_nets $eco_clock_slew] {
+                lassign $entry net driver worst
+                set loads [load_places $net]
+                if {$driver eq "" || [llength $loads] != 1} {
+                    continue
+                }
+                set master [[$driver getMaster] getName]
+                lassign [$driver getLocation] x y
+                if {[string match *clkdlybuf* $master]} {
+                    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_wire_buffer] "[$driver getName]_wire"]
+                    set short_net [odb::dbNet_create $block "[$net getName]_wire"]
+                    $short_net setSigType CLOCK
+                    [$driver findITerm X] disconnect
+                    [$driver findITerm X] connect $short_net
+                    [$buffer findITerm A] connect $short_net
+                    [$buffer findITerm X] connect $net
+                    $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+                    $buffer setPlacementStatus PLACED
+                    lappend touched $net
+                    puts "touchup: [$buffer getName] drives [$net getName] for [$driver getName]"
+                } elseif {[string match *dlclkp* $master]} {
+                    set load [[lindex $loads 0 0] getInst]
+                    lassign [$load getLocation] load_x load_y
+                    $driver setLocation [expr {$load_x + [[$load getMaster] getWidth]}] $load_y
+                    lappend touched $net [[$driver findITerm CLK] getNet]
+                    puts "touchup: [$driver getName] stands beside [$load getName]"
+                }
+            }
+        }
         lappend touched {*}[size_read_windows $read_buffer_choices $read_pad_choices slow $touchup_hold_margins]
     }
 }
