@@ -10,6 +10,7 @@ cd $flow_root
 set layout [file normalize $::env(HANDOFF_LAYOUT)]
 set handoff_dir [file normalize $::env(HANDOFF_DIR)]
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
+set view_mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set modes {func func_100mhz shift}
 set spef_pattern [file join [file dirname $layout] ${design_top}_CORNER.spef]
@@ -22,6 +23,9 @@ if {![file readable $layout]} {
 }
 if {$corner ne "" && $corner ni $corners} {
     error "handoff: corner $corner is not one of $corners"
+}
+if {$view_mode ni {func func_100mhz}} {
+    error "handoff: mode $view_mode has no timing view"
 }
 # Every view is timed on the flow's extracted wires, so a corner without SPEF stops the hand-off
 foreach path $spef_files present $spef_present {
@@ -109,13 +113,15 @@ if {$corner eq ""} {
         file copy -force $path $handoff_dir
     }
 } else {
-    # Read the functional constraints with the clock ports left undriven. The timing view would
-    # count a clock port's driving cell into every arc, and the chip's own clock tree drives it.
+    # Read the grade's functional constraints with the clock ports left undriven. The timing view
+    # would count a clock port's driving cell into every arc, and the chip's own clock tree drives it.
+    # Each grade gets its own views, since the clock's period and phases set their pulse-width and
+    # period limits.
     set ::clock_tree_built 1
-    set model_sdc [file join $build_dir handoff_work func_undriven_clocks_$corner.sdc]
+    set model_sdc [file join $build_dir handoff_work ${view_mode}_undriven_clocks_$corner.sdc]
     file mkdir [file dirname $model_sdc]
     set model_text {}
-    foreach line [split [flatten_sdc [file join $flow_root constraints func.sdc]] "\n"] {
+    foreach line [split [flatten_sdc [file join $flow_root constraints $view_mode.sdc]] "\n"] {
         if {[regexp {^\s*set_driving_cell\s} $line]} {
             if {![string match {*\[all_inputs\]*} $line]} {
                 error "handoff: cannot tell whether this driving cell is on a clock port: $line"
@@ -134,8 +140,9 @@ if {$corner eq ""} {
     puts "handoff: $corner parasitics from $spef_file"
 
     # Write the corner's timing view
-    set view [file join $handoff_dir ${design_top}_$corner.lib]
-    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $view
+    set view_name [string map {func_100mhz 100mhz_ func ""} $view_mode]${corner}
+    set view [file join $handoff_dir ${design_top}_$view_name.lib]
+    write_timing_model -library_name ${design_top}_$view_name -cell_name $design_top $view
     stamp_view $view "/*" " */"
 }
 

@@ -214,9 +214,10 @@ set view_dir [file normalize $::env(VIEW_DIR)]
 # The views may differ from the layout's own figures by the hold uncertainty of the block's constraints
 set margin_ns [expr {[info exists ::env(VIEW_MARGIN_NS)] ? $::env(VIEW_MARGIN_NS) : 0.05}]
 set view_lef [file join $view_dir $design_top.lef]
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $design_top}]
 set view_libs [dict create]
 foreach corner $corners {
-    dict set view_libs $corner [file join $view_dir ${design_top}_$corner.lib]
+    dict set view_libs $corner [file join $view_dir ${view_name}_$corner.lib]
 }
 set rtl_file [file join $flow_root rtl $design_top.sv]
 set package_file [file join $flow_root rtl ${design_top}_pkg.sv]

@@ -68,10 +68,13 @@ handoff:
 	$(call logged,$(call handoff_session,HANDOFF_CORNER=ss_100C_1v60),handoff_ss_100C_1v60)
 	$(call logged,$(call handoff_session,HANDOFF_CORNER=tt_025C_1v80),handoff_tt_025C_1v80)
 	$(call logged,$(call handoff_session,HANDOFF_CORNER=ff_n40C_1v95),handoff_ff_n40C_1v95)
+	$(call logged,$(call handoff_session,HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=func_100mhz),handoff_100mhz_ss_100C_1v60)
+	$(call logged,$(call handoff_session,HANDOFF_CORNER=tt_025C_1v80 HANDOFF_MODE=func_100mhz),handoff_100mhz_tt_025C_1v80)
+	$(call logged,$(call handoff_session,HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_MODE=func_100mhz),handoff_100mhz_ff_n40C_1v95)
 	@ls -l $(HANDOFF_DIR)
 
 # Copy the abstract and the timing views just built into views/, where they are committed
-HANDOFF_VIEWS = $(BLOCK).lef $(foreach corner,$(SIGNOFF_CORNERS),$(BLOCK)_$(corner).lib)
+HANDOFF_VIEWS = $(BLOCK).lef $(foreach corner,$(SIGNOFF_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_100mhz_$(corner).lib)
 
 views-commit:
 	@for view in $(HANDOFF_VIEWS); do \
@@ -92,7 +95,8 @@ OWN_RESULT = $(BUILD)/logs/own_checks.txt
 .PHONY: check-views-100mhz
 
 check-views-100mhz:
-	$(MAKE) --no-print-directory check-views VIEW_SDC=$(HANDOFF_DIR)/func_100mhz.sdc VIEW_WORK=$(BUILD)/checks/views_100mhz
+	$(MAKE) --no-print-directory check-views VIEW_SDC=$(HANDOFF_DIR)/func_100mhz.sdc VIEW_WORK=$(BUILD)/checks/views_100mhz \
+	    VIEW_NAME=$(BLOCK)_100mhz
 
 own-checks:
 	@mkdir -p $(BUILD)/logs

@@ -4,7 +4,9 @@ VIEW_DIR ?= $(HANDOFF_DIR)
 VIEW_LAYOUT ?= $(FINAL_LAYOUT)
 VIEW_SDC ?= $(HANDOFF_DIR)/func.sdc
 VIEW_WORK = $(BUILD)/checks/views
-view_session = VIEW_WORK=$(VIEW_WORK) VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) $(1) $(call layout,scripts/check_views.tcl)
+VIEW_NAME ?= $(BLOCK)
+view_session = VIEW_WORK=$(VIEW_WORK) VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_NAME=$(VIEW_NAME) $(1) \
+    $(call layout,scripts/check_views.tcl)
 
 .PHONY: check-views
 
