@@ -1105,3 +1105,89 @@ flow's own timing of the final layout at ss (setup) and ff (hold).
        80 ps at ff with the most setup left: in run G hold at tt is
        +0.083 ns, at ff +0.071 ns and setup at ss +0.283 ns.
      - the sign-off's ``slack`` group (run G)
+
+
+The 100 MHz grade's clock waveform
+----------------------------------
+
+Closing the 100 MHz grade on a clock with a longer low phase, and the layout
+at the 10 ns period, went to a fresh reviewer with the requirements, the
+plan, the constraint change and run M's timing only (D1 to D8). The change
+reviewed asked for 40/60; the findings moved it to 38/62.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The read's t_fd was measured after a 4.5 ns high phase, and the
+       pulse-width deck allows up to 10% more after a 2.0 ns one; the
+       100 MHz clock precharges for less than 4.5 ns.
+     - high
+     - Measured: after a 3.5 ns high phase the read settles 9 to 16 ps
+       sooner at ss and within 0.3 ps at tt, at all four grid points
+       (``make sram-characterize`` step ``short_high``), so the views'
+       t_fd bounds the 100 MHz read.
+     - runs/sram_characterization_1_4.rst
+   * - D2
+     - The integration notes asked for 48/52 in both grades; a 50/50 clock
+       at 100 MHz fails every read and the macro's low phase.
+     - high
+     - Fixed. The notes and the specification give each grade's high and
+       low phase in nanoseconds at the block's pin, with the chip's tree
+       included.
+     - doc/integration.rst; doc/specification.rst
+   * - D3
+     - The timing views were written from the 80 MHz constraints only, and
+       gave ``clk`` a minimum period of 12.1 ns at ss, which fails every
+       100 MHz clock.
+     - high
+     - Fixed. ``make handoff`` writes a second set of views from the
+       100 MHz constraints (``stabilizer_100mhz_<corner>.lib``), and
+       ``make check-views-100mhz`` checks them.
+     - ``make check-views-100mhz``; the sign-off's ``rebuilt`` group
+   * - D4
+     - An exact 40/60 within 0.2 ns is hard to supply, and the block needs
+       only a window.
+     - medium
+     - The ask is a window in nanoseconds: a low phase of 6.0 to 6.4 ns and
+       a high phase of 3.6 to 4.0 ns at 100 MHz, which an 800 MHz source
+       divided by eight (three cycles high) meets.
+     - doc/integration.rst
+   * - D5
+     - The 2% allowance is a fall-to-rise setup uncertainty, which the
+       pulse-width check does not see: its figures are 0.20 ns (0.25 ns at
+       80 MHz) above the worse phase.
+     - low
+     - Not changed. At the worse phase both grades give the macro 6.0 ns
+       of low phase at ``clk`` against its 5.56 ns, and no data path uses
+       the high phase. The records state that the pulse-width figures are
+       at the nominal waveform.
+     - runs/signoff_1_4.rst
+   * - D6
+     - With 40/60 a read's 80 MHz slack is its 100 MHz slack plus 0.20 ns,
+       so the 80 MHz floor would depend on the 100 MHz reads.
+     - medium
+     - Fixed by the 38/62 waveform: the read has 6.0 ns of low phase at
+       the worse phase in both grades, and the layout is closed at 10 ns
+       with it, so both grades read the same read slack.
+     - runs P and Q of runs/signoff_1_4.rst
+   * - D7
+     - A default high phase could carry over from one grade's constraints
+       into the other's in one session.
+     - low
+     - Fixed. Every grade's file and the layout's and synthesis's set
+       ``core_high``, and the files they source have no default.
+     - the sign-off's ``sdc`` group of both grades
+   * - D8
+     - Run M's reports, as handed to the review, showed no read path and
+       no pulse-width item, and one miss was a crossing path.
+     - medium
+     - The records give the worst read and the miss families of each run
+       on the 10 ns layouts.
+     - runs/signoff_1_4.rst
