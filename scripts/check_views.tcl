@@ -437,7 +437,7 @@ if {$view_corner eq [lindex $corners 0]} {
         regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> temperature
         regexp {nom_voltage\s*:\s*([-0-9.]+)} $text -> voltage
         lassign [corner_conditions $corner] planned_temperature planned_voltage
-        if {$library ne "${design_top}_$corner" || abs($temperature - $planned_temperature) > 0.01 || abs($voltage - $planned_voltage) > 0.001} {
+        if {$library ne "${view_name}_$corner" || abs($temperature - $planned_temperature) > 0.01 || abs($voltage - $planned_voltage) > 0.001} {
             fail "the $corner view is library $library at $temperature C and $voltage V"
         } else {
             pass "the $corner view is library $library at $temperature C and $voltage V"
