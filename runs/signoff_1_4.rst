@@ -600,3 +600,68 @@ the clock-slew row left the pending list.
 
 The 80 MHz configuration passes the release bars. Release 1.4 is not
 released: its 100 MHz grade stays open (signoff/pending).
+
+The 100 MHz grade at a 38/62 clock
+----------------------------------
+
+Run K left the 100 MHz grade open because the read (6.4 ns at ss after the
+fall) does not fit a 50/50 clock's low phase and the layout was repaired to
+12.5 ns. The reads need the low phase, not the period, so the grade now asks
+for a clock with a longer low phase, and the layout is closed at 10 ns.
+
+Run M: run K's layout at 40/60
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/stabilizer_100mhz.toml --only timing`` (own ``--out``)
+on run K's build, with the 100 MHz clock's high phase set to 4 ns in a
+scratch copy of the constraints. Every pulse-width item passed, and the
+worst read was +0.091 ns (``u_field2``, run K's +0.291 ns less the 0.20 ns
+that 40/60 takes from the worse phase). 150 endpoints still missed, down to
+-1.263 ns: the arithmetic and window paths that were repaired only to
+12.5 ns, the paths that the late read-data flops launch (-0.513 ns into the
+staging words) and one register-port crossing (-0.509 ns against its 10 ns
+bound through 3.3 ns of hold delay cells). The reviewer's findings on this
+proposal (D1 to D8 of doc/design_review.rst) moved the ask to 38/62, which
+gives the reads the same 6.0 ns at the worse phase in both grades.
+
+Layouts at 10 ns
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - What went wrong
+     - Fix
+   * - N: 40/60, flow at 10 ns
+     - The ECO's second round left 1,822 router violations (the router
+       stopped the call, its count falling too slowly), and the third
+       round's extraction failed on the shorts.
+     - The nets in violations are routed again from scratch after each
+       detailed route (commit 7869ad2).
+   * - O: 38/62
+     - Both grades' sign-off timing (``--only timing``) missed by
+       -0.196 ns on 32 reads of ``u_field6``, whose ``clk0`` came 1.1 ns
+       late at the clock stage: no tree buffer within 150 um stood less
+       deep than the macro's leaves. Everything else passed, hold at ff
+       +0.078 ns.
+     - The SRAM clock gate takes a buffer up to 300 um away where it comes
+       over 200 ps closer (commit 1eb31fe): ``u_field6`` 15 ps from its
+       target.
+   * - P: with the gate fix
+     - The first ECO round started at 0.000 ns of setup and was undone for
+       breaking it, and so was every retry. Once the rounds counted a slack
+       within their 10 ps spread as not met (commit a7c4bf3), they ended at
+       +0.183 ns in the flow's timing with clock repair and the read sizing
+       left out after rounds that broke setup; nine clock nets stayed over
+       200 ps at ss in the flow's extraction.
+     - The closing ECO buffers the slow delay cells' wires and stands lone
+       gate copies at their registers (commit 8caa60d): two nets stay over.
+
+On layout P with the closing ECO's clock pass, ``--only timing`` of both
+grades passed every item: setup +0.290 ns at ss (``u_field2``
+``dout0[14]``) and hold +0.076 ns at ff (a scan-data pin in
+``u_input``) in both grades, the worst read's hold at ff +0.079 ns
+(``u_field3``). The next paths after the reads at 100 MHz were +0.327 ns
+(``u_sequencer.search_x`` to ``u_field4.select_n``) and +0.329 ns (a
+read-data flop to a staging word).
