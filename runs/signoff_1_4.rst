@@ -665,3 +665,63 @@ grades passed every item: setup +0.290 ns at ss (``u_field2``
 (``u_field3``). The next paths after the reads at 100 MHz were +0.327 ns
 (``u_sequencer.search_x`` to ``u_field4.select_n``) and +0.329 ns (a
 read-data flop to a staging word).
+
+Run Q: commit 9a7592f
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` on layout P, run in a
+clone of the repository beside the project folder, so the lock check had
+nothing to compare (it passes in run R).
+
+.. code-block:: text
+
+   SIGNOFF PASS stabilizer: 30 passed; not applicable: lock, frozen, levels, record
+   SIGNOFF PASS stabilizer_100mhz: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   own-checks: 5 passed, 1 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz, run K
+     - 80 MHz, run Q
+     - 100 MHz, run Q
+   * - Setup at ss
+     - +0.291 ns
+     - +0.290 ns (``u_field2`` ``dout0[14]``)
+     - +0.290 ns, the same path
+   * - Hold at ff
+     - +0.070 ns
+     - +0.076 ns (a scan-data pin in ``u_input``; worst read +0.079 ns)
+     - the same
+   * - Hold at tt
+     - +0.083 ns
+     - +0.100 ns (``u_field3`` ``dout0[20]``)
+     - the same
+   * - SRAM ``clk0`` low phase at ss, ff
+     - +0.663, +0.655 ns
+     - +0.664, +0.651 ns
+     - +0.614, +0.601 ns
+   * - Port skew at ss
+     - 0.347 ns (shift)
+     - 0.426 ns, func and shift
+     - the same
+   * - Power on the workload
+     - 109.5 mW
+     - 111.3 mW: clock network 19.2, sequential 18.7, combinational
+       21.0, SRAMs 52.4, leakage 1.1
+     - 138.8 mW (clock network 24.0, SRAMs 65.2)
+   * - Static IR drop
+     - 0.52%
+     - 0.53%
+     - 0.66%
+   * - Cells
+     - 51,580 placed, 554,163 um2
+     - 52,349 placed, 561,686 um2
+     - the same
+
+The pulse-width figures are at each grade's nominal waveform (review finding
+D5). The project's clock check failed at ss in every mode: two clock nets
+over 200 ps in the flow's extraction, the tap net ``clknet_clock_tap_1``
+(203 ps) and ``u_strip0.u_read_gate.u_cell_delay2_clk_copy100393``
+(245 ps); tt and ff pass. The other five own checks passed.
