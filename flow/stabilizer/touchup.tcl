@@ -96,9 +96,9 @@ change_pass 1 {
 # Size the reads again on their new wires while a window misses its margins by more than the
 # tolerance below, up to three more passes: moved clock cells change the read flops' clock, and each
 # pass's new wires move the windows a little. The first of them also takes the clock nets that are
-# still over the limit with one load: a delay cell there drives the wire through a buffer beside it,
-# since its drive is weak by design, and a gate's copy stands beside its lone register. The tree's
-# taps are left as the ECO balanced them.
+# still over the limit: a delay cell there drives the wire through a buffer beside it, since its
+# drive is weak by design, a gate's copy with one register stands beside it, and a tap, which the
+# strongest inverter already drives, stands at the middle of its loads. Antenna cells are no loads.
 set window_tolerance 0.002
 set clock_passes 0
 for {set pass 2} {$pass <= 4} {incr pass} {
@@ -120,10 +120,12 @@ for {set pass 2} {$pass <= 4} {incr pass} {
             incr clock_passes
             foreach entry [slow_clock_nets $eco_clock_slew] {
                 lassign $entry net driver worst
-                set loads [load_places $net]
-                if {$driver eq "" || [llength $loads] != 1} {
+                if {$driver eq ""} {
                     continue
                 }
+                set loads [lmap place [load_places $net] {
+                    expr {[string match -nocase ant* [[[lindex $place 0] getInst] getName]] ? [continue] : $place}
+                }]
                 set master [[$driver getMaster] getName]
                 lassign [$driver getLocation] x y
                 if {[string match *clkdlybuf* $master]} {
@@ -138,12 +140,20 @@ for {set pass 2} {$pass <= 4} {incr pass} {
                     $buffer setPlacementStatus PLACED
                     lappend touched $net
                     puts "touchup: [$buffer getName] drives [$net getName] for [$driver getName]"
-                } elseif {[string match *dlclkp* $master]} {
+                } elseif {[string match *dlclkp* $master] && [llength $loads] == 1} {
                     set load [[lindex $loads 0 0] getInst]
                     lassign [$load getLocation] load_x load_y
                     $driver setLocation [expr {$load_x + [[$load getMaster] getWidth]}] $load_y
                     lappend touched $net [[$driver findITerm CLK] getNet]
                     puts "touchup: [$driver getName] stands beside [$load getName]"
+                } elseif {[string match clock_tap_* [$driver getName]] && [llength $loads]} {
+                    set xs [lsort -integer [lmap place $loads {lindex $place 1}]]
+                    set ys [lsort -integer [lmap place $loads {lindex $place 2}]]
+                    set middle [expr {[llength $loads] / 2}]
+                    $driver setPlacementStatus PLACED
+                    $driver setLocation [lindex $xs $middle] [lindex $ys $middle]
+                    lappend touched $net [[$driver findITerm A] getNet]
+                    puts "touchup: [$driver getName] stands at the middle of its [llength $loads] loads"
                 }
             }
         }
