@@ -725,3 +725,89 @@ D5). The project's clock check failed at ss in every mode: two clock nets
 over 200 ps in the flow's extraction, the tap net ``clknet_clock_tap_1``
 (203 ps) and ``u_strip0.u_read_gate.u_cell_delay2_clk_copy100393``
 (245 ps); tt and ff pass. The other five own checks passed.
+
+Run R: commit 49cb793, release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/stabilizer.toml --release`` in the project folder on
+run Q's build. The lock check passed (3 of 3), and every group but one.
+
+.. code-block:: text
+
+   ERROR faults       7 of 8 items passed, 143 s
+           error clock_slew_limit: the command fails without the fault: make: *** [scripts/signoff.mk:16: check-clocks] Error 1
+   SIGNOFF FAIL stabilizer (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
+
+The planted clock-slew fault is judged by the project's clock check, which
+must pass on the clean layout, and run Q's layout left two clock nets over
+200 ps at ss. The delay cell of ``u_strip0`` drives two loads, and the
+closing ECO's clock pass had taken only nets with one load, counting antenna
+cells as loads; the tap net is driven by the strongest inverter. Commit
+72b9951 buffers every slow delay-cell wire, leaves antenna cells out of the
+count and stands a slow tap at the median of its loads (``clock_tap_1``
+moved about 40 um). The flow then read no clock net over the limit, setup
++0.228 ns, and hold +0.091 ns at tt and +0.079 ns at ff, and the project's
+clock check passed in all nine sessions.
+
+Run S: commit b1db4ac
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` in the project folder on
+the layout with the closing ECO's clock fix (only the closing ECO and the
+stages after it ran again).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        39 of 39 items passed, 123 s
+   PASS  clocks       16 of 16 items passed, 207 s
+   SIGNOFF PASS stabilizer: 31 passed; not applicable: frozen, levels, record
+   SIGNOFF PASS stabilizer_100mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   own-checks: 6 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz, run K
+     - 80 MHz, run S
+     - 100 MHz, run S
+   * - Setup at ss
+     - +0.291 ns
+     - +0.297 ns (``u_field2`` ``dout0[14]``)
+     - +0.297 ns, the same path; the next family +0.319 ns (a read-data
+       flop of ``u_field0`` to a staging word)
+   * - Hold at ff
+     - +0.070 ns
+     - +0.075 ns (``u_input.g_entry[1].value[41]`` to a scan-data pin;
+       worst read +0.079 ns)
+     - the same
+   * - Hold at tt
+     - +0.083 ns
+     - +0.100 ns (``u_field3`` ``dout0[20]``)
+     - the same
+   * - SRAM ``clk0`` low phase at ss, ff
+     - +0.663, +0.655 ns
+     - +0.664, +0.651 ns
+     - +0.614, +0.601 ns
+   * - Port skew at ss
+     - 0.347 ns (shift)
+     - 0.433 ns, func and shift
+     - the same
+   * - Power on the workload
+     - 109.5 mW
+     - 111.3 mW: clock network 19.2, sequential 18.7, combinational
+       21.0, SRAMs 52.4, leakage 1.1
+     - 138.8 mW (clock network 24.0, SRAMs 65.2)
+   * - Static IR drop
+     - 0.52%
+     - 0.53%
+     - 0.66%
+   * - Cells
+     - 51,580 placed, 554,163 um2
+     - 52,351 placed, 561,711 um2
+     - the same
+
+The pulse-width figures are at each grade's nominal waveform (review finding
+D5). Run Q's figures (commit 9a7592f, before the clock fix) were setup
++0.290 ns and hold +0.076 ns at ff in both grades.
