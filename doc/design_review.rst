@@ -1176,7 +1176,7 @@ reviewed asked for 40/60; the findings moved it to 38/62.
      - Fixed by the 38/62 waveform: the read has 6.0 ns of low phase at
        the worse phase in both grades, and the layout is closed at 10 ns
        with it, so both grades read the same read slack.
-     - runs P and Q of runs/signoff_1_4.rst
+     - runs P and S of runs/signoff_1_4.rst
    * - D7
      - A default high phase could carry over from one grade's constraints
        into the other's in one session.

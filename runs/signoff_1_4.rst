@@ -811,3 +811,24 @@ stages after it ran again).
 The pulse-width figures are at each grade's nominal waveform (review finding
 D5). Run Q's figures (commit 9a7592f, before the clock fix) were setup
 +0.290 ns and hold +0.076 ns at ff in both grades.
+
+Runs T and U: commit b9152bd, release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/stabilizer.toml --release`` (run T), then
+``signoff run signoff/stabilizer_100mhz.toml --release`` (run U), in the
+project folder on run S's build. Neither run rebuilt the layout from a
+clean checkout.
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 164 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS stabilizer: 32 passed; not applicable: frozen, levels
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS stabilizer_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both configurations pass the release bars. The 100 MHz configuration lists
+no planted fault and no committed view of its own to compare (the views are
+compared in the 80 MHz configuration's ``rebuilt`` group, both sets).

@@ -10,50 +10,54 @@ the upsampler while writing it back as the next field's reference. The
 block is one flat hard macro on sky130hd at 80 MHz or 100 MHz, with ten SAD engines
 and ten 256x32 SRAMs (eight for the field, two for the strip of old rows).
 
-This is release 1.4 of the block, in progress, for chip integration with the
+This is release 1.4 of the block, for chip integration with the
 views in `views/` and the notes in `doc/integration.rst`. One RTL, one
-layout and one set of views serve two speed grades of the same die:
-**80 MHz**, the product's, and **100 MHz**. Release 1.4 times every path at
-the ten SRAM macros on views that the project measured with ngspice on the
-kit's netlist at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+layout and one GDS serve two speed grades of the same die: **80 MHz**, the
+product's, and **100 MHz**, each with its own functional constraints and
+timing views. Release 1.4 times every path at the ten SRAM macros on views
+that the project measured with ngspice on the kit's netlist at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 (`runs/sram_characterization_1_4.rst`), in place of the kit's single
 typical estimate, and rebuilds the layout for them.
 
-**The 80 MHz grade is signed off on the measured views: SIGNOFF PASS**
-(run K, commit 9e9ecc5, `runs/signoff_1_4.rst`), with setup +0.291 ns at
-ss and hold +0.070 ns at ff and +0.083 ns at tt, meeting the requirements'
-+0.20 and +0.07 ns targets, and the project's own checks pass 6 of 6.
-Its configuration also passes the release bars (`--release`, run L on commit
-3306150: SIGNOFF PASS, 32 passed, all eight planted faults caught). The
-100 MHz grade cannot close with this macro: its measured
-read takes 6.4 ns at ss after the clock's fall, against a 4.8 ns low phase;
-its sign-off is SIGNOFF OPEN, every miss on the pending list.
+**Both grades are signed off on the measured views: SIGNOFF PASS** (run S,
+commit b1db4ac, `runs/signoff_1_4.rst`), on one layout closed at the
+100 MHz period. The SRAMs read in the low phase of `clk`, and the measured
+read takes 6.4 ns at ss after the fall, so the 100 MHz grade runs `clk` at
+a **38/62 duty cycle** (80 MHz at 50/50), which gives the reads 6.0 ns of
+low phase at the worse phase in both grades (`doc/integration.rst`,
+*Clocks*). Setup is +0.297 ns at ss and hold +0.075 ns at ff in both
+grades, meeting the requirements' +0.20 and +0.07 ns; the 100 MHz setup is
+17 ps under release 1.3's +0.314 ns, since its worst path is now an SRAM
+read. Both configurations pass the release bars (`--release`: runs T and
+U, all eight planted faults caught at 80 MHz), and the project's own checks
+pass 6 of 6.
 
 ![Routed layout of the stabilizer](doc/images/stabilizer.png)
 
-(Picture: the layout of commit 9e9ecc5, after the closing ECO.)
+(Picture: the layout of commit 72b9951, closed at 10 ns.)
 
 ## Targets and results
 
 Figures from `make signoff SIGNOFF_ARGS=--record THREADS=8` on commit
-9e9ecc5 (run K of `runs/signoff_1_4.rst`, `runs/signoff.csv`); run F's
-(commit 862c9f7, before the closing ECO) and release 1.3's (on the kit's
-typical SRAM view) in brackets.
+b1db4ac (run S of `runs/signoff_1_4.rst`, `runs/signoff.csv`); run K's
+(commit 9e9ecc5, the layout closed at 12.5 ns, with 100 MHz at 50/50) and
+release 1.3's (on the kit's typical SRAM view) in brackets.
 
 | Target | 80 MHz grade (`signoff/stabilizer.toml`) | 100 MHz grade (`signoff/stabilizer_100mhz.toml`) |
 |---|---|---|
-| Whole sign-off | **SIGNOFF PASS**, 31 passed: DRC, LVS, bench 16 of 16, mutants, equivalence, gate simulation, faults 1 of 1, rebuilt 4 of 4, electrical 13 of 13, slack 39 of 39, clocks 16 of 16 | **SIGNOFF OPEN**, 28 passed; `slack` open (on the pending list) |
-| Release bars (`--release`) | **SIGNOFF PASS**, 32 passed (run L, commit 3306150): faults 8 of 8, record 18 of 18 | not run: the grade is open |
-| Setup at ss (375 ps setup uncertainty, 625 ps from a fall to a rise for the 48/52 duty) | +0.291 ns, an SRAM read of `u_field2` (target at least +0.20: met) [run F +0.190; 1.3 +1.260] | -1.263 ns: core paths (slot cycle to the window) and all 320 reads, 470 endpoints [+0.314] |
-| Hold at ff, and at tt | +0.070 ns at ff (target at least +0.07: met, by 0.2 ps) [run F +0.056; 1.3 +0.088]; +0.083 ns at tt [run F -0.016] | the same |
-| Port skew in shift | 0.347 ns at ss against 1.5 ns [run F 2.697] | the same |
-| `dout0` slew | every pin under the block's 1.5 ns limit (70 over in run A) | the same |
-| SRAM clock low phase against the measured minimum | +0.663 ns at ss | -0.587 ns at every macro `clk0` (4.8 ns against 5.56 ns) |
-| Power on the workload (SRAMs from the measured views) | 109.5 mW (target at most 113): clock network 18.2, sequential 19.1, combinational 19.8, SRAMs 52.4 [108.2] | 136.5 mW |
-| Static IR drop, at most 3% a rail | 0.52% [0.51%] | 0.65% |
-| Cells, cell area | 41,270 synthesized, 51,580 placed, 554,163 um2 [41,659, 52,965, 562,581] | the same |
-| Global-route overflow | 1,785 tracks on 1,239 edges at the global route [126]; the detailed route is clean | the same |
-| Clock-path slew at ss, project's check | none over 200 ps [run F 34 pins on 11 nets, 493 ps] | the same |
+| Whole sign-off | **SIGNOFF PASS**, 31 passed: DRC, LVS, lock, bench 16 of 16, mutants, equivalence, gate simulation, faults 1 of 1, rebuilt 7 of 7, electrical 13 of 13, slack 39 of 39, clocks 16 of 16 | **SIGNOFF PASS**, 29 passed [run K SIGNOFF OPEN] |
+| Release bars (`--release`) | **SIGNOFF PASS**, 32 passed (run T, commit b9152bd): faults 8 of 8, record 18 of 18 [run R on run Q's layout: faults 7 of 8] | **SIGNOFF PASS**, 30 passed (run U, commit b9152bd): record 18 of 18 [run K: not run, the grade was open] |
+| Clock at `clk` | 12.5 ns, 50/50 within 2 points | 10 ns, 38/62 within 2 points |
+| Setup at ss (375 ps setup uncertainty, 2% of the period from a fall to a rise for the worse phase) | +0.297 ns, an SRAM read of `u_field2` (target at least +0.20: met) [run K +0.291; 1.3 +1.260] | +0.297 ns, the same read [run K -1.263; 1.3 +0.314] |
+| Hold at ff, and at tt | +0.075 ns at ff, a scan-data pin in `u_input` (target at least +0.07: met); the worst read +0.079 ns [run K +0.070; 1.3 +0.088]; +0.100 ns at tt [run K +0.083] | the same |
+| Port skew at ss | 0.433 ns against 0.5 ns (func) and 1.5 ns (shift) [run K 0.347 in shift] | the same |
+| SRAM clock low phase against the measured minimum | +0.664 ns at ss, +0.651 ns at ff (at the nominal waveform) | +0.614 ns at ss, +0.601 ns at ff [run K -0.587] |
+| Power on the workload (SRAMs from the measured views) | 111.3 mW (target at most 113): clock network 19.2, sequential 18.7, combinational 21.0, SRAMs 52.4, leakage 1.1 [run K 109.5; 1.3 108.2] | 138.8 mW: clock network 24.0, SRAMs 65.2 [run K 136.5] |
+| Static IR drop, at most 3% a rail | 0.53% [0.52%] | 0.66% [run K 0.65%] |
+| Cells, cell area | 41,270 synthesized, 52,351 placed, 561,711 um2 [run K 51,580, 554,163; 1.3 52,965, 562,581] | the same |
+| Global-route overflow | 784 tracks on 612 edges at the global route [run K 1,785; 1.3 126]; the detailed route is clean | the same |
+| Clock-path slew at ss, project's check | none over 200 ps in any of the nine sessions [run K none] | the same |
 
 Shared by both grades: the 3:2 die of 2,127.48 x 1,418.32 um with ten
 macros at their places, all 163 signal pins at release 1.1's shapes,
@@ -86,14 +90,27 @@ own SRAM model checks cannot finish on this netlist (below).
 ## Status
 
 Release 1.3 is commit d838a12, signed off at both grades on the kit's SRAM
-view (`runs/release_1_3.rst`). Release 1.4 is not released, since its
-100 MHz grade is open; its 80 MHz configuration passes the release bars.
+view (`runs/release_1_3.rst`). Release 1.4 builds from commit b9152bd:
+both grades pass the whole sign-off (run S) and the release bars (runs T
+and U) on the measured SRAM views.
 
-Closed in release 1.4 so far:
+Closed in release 1.4:
 
-- The 80 MHz grade: SIGNOFF PASS on the measured SRAM views (runs H and
-  K), with the requirements' setup and hold targets met, the project's own
-  checks 6 of 6 (run K), and SIGNOFF PASS with the release bars (run L).
+- Both grades: SIGNOFF PASS on the measured SRAM views (run S) on one
+  layout closed at the 100 MHz period, with the requirements' setup and
+  hold targets met in both.
+- The 100 MHz grade's clock: 38/62, so that the reads keep 6.0 ns of low
+  phase at the worse phase, as at 80 MHz; a read after a 3.5 ns high phase
+  was measured no slower than after 4.5 ns. Each grade's constraints set
+  the clock's high phase, and `make handoff` writes a set of timing views
+  for each grade (the 100 MHz views give `clk` a 9.79 ns minimum period).
+  Review findings D1 to D8 (`doc/design_review.rst`).
+- The layout flow at 10 ns: the nets that a detailed route leaves in
+  violations are routed again; an SRAM clock gate is fed from up to twice
+  as far when no near tree buffer fits its target; an ECO round counts a
+  slack within 10 ps of zero as not met; the closing ECO buffers the slow
+  wires of the read clocks' delay cells, stands lone gate copies at their
+  registers and centres a slow tap on its loads (runs M to S).
 - The SRAM macro measured at the three sign-off corners and its views
   built from the measurements, with the SRAM steps' tools in
   `tools/README.rst` and a view check that its planted fault fails.
@@ -104,35 +121,17 @@ Closed in release 1.4 so far:
   row's reads (measured: 4.29 against 1.49 ns at ff).
 - The read path: the read-data flops stand behind one buffer at each
   `dout0` pin, their clock is delayed by three delay cells behind the read
-  gate and the macro clock is fed 0.7 ns early; the block asks for a 48/52
-  clock duty (`doc/integration.rst`). The sign-off's 80 MHz setup went
-  from -4.213 ns (release 1.3's layout on the measured views, `--only
-  timing`) to +0.087 ns (run A), +0.190 ns (run F) and +0.291 ns (run K).
-- A closing ECO on the routed design (`make touchup`): it times ss, tt and
-  ff at once and sizes every read buffer for its window, again after each
-  route (tt hold from -0.016 to +0.083 ns, ff hold from +0.056 to
-  +0.070 ns at sign-off), moves a flop that may stand there to each scan
-  chain end that a read-data flop held (shift port skew from 2.697 to
-  0.347 ns), merges the port-1 gates' copies and drives `clk1` from a
-  buffer at the macro's edge, and strengthens or moves the read clocks'
-  slow delay cells (clock nets over 200 ps at ss: 11 in run F, none in
-  run K).
-- The `dout0` slew: the chains that placement's repair had left on `dout0`
-  are taken away and each read buffer is fixed on the free spot nearest
-  its pin, so no pin is over the 1.5 ns limit (70 were in run A).
-- Review findings M-1 to M-3, N-1 to N-5, Z1 to Z7, X1 to X5 and L1 to L6,
-  each with its fix or the reason for none (`doc/design_review.rst`; L5
-  stays open).
+  gate, and the macro clock is fed 0.7 ns early.
+- A closing ECO on the routed design (`make touchup`) that times ss, tt and
+  ff at once and sizes every read buffer for its window, keeps read-data
+  flops off the scan chains' ends, and drives `clk1` from a buffer at the
+  macro's edge.
+- Review findings M-1 to M-3, N-1 to N-5, Z1 to Z7, X1 to X5, L1 to L6 and
+  D1 to D8, each with its fix or the reason for none
+  (`doc/design_review.rst`; L5 stays open).
 
 Open (with a row in `signoff/pending` where the sign-off judges it):
 
-- The 100 MHz grade: the read (6.4 ns at ss after the fall) does not fit
-  the 4.8 ns low phase, the macro's measured minimum low phase (5.56 ns) is
-  over it, and the layout is repaired to the 80 MHz period (setup -1.263 ns
-  in run K). Closing it needs a faster macro, a read that takes a whole
-  cycle (a latency change), or a clock duty with a longer low phase (about
-  30/70, which the read and the macro's 5.56 ns minimum low phase would
-  fit) with the layout repaired to the 10 ns period; none was tried.
 - The sign-off's `sram_256x32` logic and arc checks cannot finish on the
   macro's 144,000-device netlist (`tool:` rows; run again alone on
   2026-12-26, each stopped at its 30-minute time-out at every corner);
@@ -140,17 +139,21 @@ Open (with a row in `signoff/pending` where the sign-off judges it):
   hold item by 0.7 ps. The reduced netlist that the characterization uses
   was never compared with the whole one, since no whole-netlist read
   finished.
-- Hold at ff meets its +0.07 ns target by 0.2 ps; the flow's own timing
-  reads it 8 ps higher, so a later layout change can take it under.
-- Global-route overflow rose to 1,785 tracks (126 in release 1.3) with the
-  read buffers fixed at the pins; the detailed route is clean.
+- The pulse-width items are timed at each grade's nominal waveform; at the
+  worse phase the margin is 0.20 ns (100 MHz) or 0.25 ns (80 MHz) less
+  (review finding D5).
+- Hold at ff meets its +0.07 ns target by 4.7 ps.
+- The release runs (T and U) used run S's build in the project folder; the
+  release bars were not run by `make signoff SIGNOFF_ARGS=--release` from a
+  clean checkout.
+- Global-route overflow of 784 tracks (126 in release 1.3); the detailed
+  route is clean.
 - Two mutants of the port-1 gate's enable survive the bench (port 1
   clocked every cycle changes no data); a check in the SRAM model caught
-  them but the model is a locked file, so it was taken back. No check in
-  the bench was tried: it would reach into the wrapper's hierarchy, and the
-  bench's gate-level runs compile it on the flat netlist too.
+  them but the model is a locked file, so it was taken back.
 - Carried from release 1.3: register spread, cell area against release
-  1.1's aim, the views' inner-pin exceptions, DRC density rules.
+  1.1's aim (561,711 um2 in run S), the views' inner-pin exceptions, DRC
+  density rules.
 
 Release 1.3 builds from commit d838a12 (`runs/release_1_3.rst`), release
 1.2 from commit 7239904 (`runs/release_1_2.rst`), release
@@ -170,7 +173,8 @@ sign-off on the placed design, and the four-state reset and scan shift
 checks, and the arithmetic units against their operators. `make signoff`
 rebuilds the layout and the hand-off views, runs the whole sign-off of both
 grades one after the other and every check of the project's own; `make
-handoff` writes the views alone, with one functional SDC for each grade;
+handoff` writes the views alone, with a set of timing views and a
+functional SDC for each grade;
 `make touchup` runs the closing ECO on the routed design, between the ECO
 rounds and the final stage.
 `make equivalence-previous` proves the placed netlist equal to release
