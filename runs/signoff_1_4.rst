@@ -832,3 +832,19 @@ clean checkout.
 Both configurations pass the release bars. The 100 MHz configuration lists
 no planted fault and no committed view of its own to compare (the views are
 compared in the 80 MHz configuration's ``rebuilt`` group, both sets).
+
+Run V: commit fa1f3c7, release from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8``, then ``make handoff
+THREADS=8``, in a fresh clone beside the project folder with an empty build
+folder: synthesis, the whole layout, the views and both grades' release
+runs. The ECO rounds and the closing ECO gave the same figures as in the
+layout that run S judged, and the views built equal the committed ones
+(``rebuilt`` 7 of 7).
+
+.. code-block:: text
+
+   SIGNOFF PASS stabilizer: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS stabilizer_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: own checks 6 passed, 0 failed

@@ -90,9 +90,11 @@ own SRAM model checks cannot finish on this netlist (below).
 ## Status
 
 Release 1.3 is commit d838a12, signed off at both grades on the kit's SRAM
-view (`runs/release_1_3.rst`). Release 1.4 builds from commit b9152bd:
+view (`runs/release_1_3.rst`). Release 1.4 builds from commit fa1f3c7:
 both grades pass the whole sign-off (run S) and the release bars (runs T
-and U) on the measured SRAM views.
+and U) on the measured SRAM views, and `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of that commit rebuilt the same layout and views and
+passed both grades with the own checks 6 of 6 (run V).
 
 Closed in release 1.4:
 
@@ -143,9 +145,6 @@ Open (with a row in `signoff/pending` where the sign-off judges it):
   worse phase the margin is 0.20 ns (100 MHz) or 0.25 ns (80 MHz) less
   (review finding D5).
 - Hold at ff meets its +0.07 ns target by 4.7 ps.
-- The release runs (T and U) used run S's build in the project folder; the
-  release bars were not run by `make signoff SIGNOFF_ARGS=--release` from a
-  clean checkout.
 - Global-route overflow of 784 tracks (126 in release 1.3); the detailed
   route is clean.
 - Two mutants of the port-1 gate's enable survive the bench (port 1
