@@ -30,6 +30,17 @@ CLASSES = {
     "dout0": (r"^dout0\[(\d+)\]$", MACRO),
     "clk0": (r"^(clk)0$", MACRO),
     "clk_buf0": (r"^%s_control_logic_rw_\d+[./](clk_buf)$" % MACRO, MACRO),
+    "s_en0": (r"^%s_control_logic_rw_\d+[./](s_en)$" % MACRO, MACRO),
+    "p_en_bar0": (r"^%s_control_logic_rw_\d+[./](p_en_bar)$" % MACRO, MACRO),
+    "sel0": (r"^%s_bank_\d+[./]%s_port_data_\d+[./]sel_(\d+)$" % (MACRO, MACRO), MACRO),
+}
+
+# Magic names an instance after its cell with a count, so port_data_0 is port 0's column block (cell
+# port_data) and port_data_0_0 is port 1's. The kit's netlist keeps the same split by subcircuit name.
+NETLIST_ROUTES = {
+    "s_en0": (["control_logic_rw"], ["s_en"]),
+    "p_en_bar0": (["control_logic_rw"], ["p_en_bar"]),
+    "sel0": (["bank", "port_data"], ["sel_0", "sel_1"]),
 }
 EDGES = {"bl_0": 63, "br_0": 63, "bl_1": 63, "br_1": 63, "wl_0": 127, "wl_1": 127}
 
@@ -147,6 +158,54 @@ def read_aliases(path):
     return aliases
 
 
+def read_subckts(path):
+    subckts = {}
+    current = None
+    lines = []
+    for line in open(path):
+        line = line.rstrip("\n")
+        if line.startswith("+") and lines:
+            lines[-1] += " " + line[1:]
+        else:
+            lines.append(line)
+    for line in lines:
+        fields = line.split()
+        if not fields or fields[0].startswith("*"):
+            continue
+        if fields[0].upper() == ".SUBCKT":
+            current = {"ports": fields[2:], "instances": []}
+            subckts[fields[1]] = current
+        elif fields[0].upper() == ".ENDS":
+            current = None
+        elif current is not None and fields[0][0] in "Xx":
+            names = [field for field in fields[1:] if "=" not in field]
+            current["instances"].append((fields[0], names[:-1], names[-1]))
+    return subckts
+
+
+def netlist_nodes(subckts, route, ports):
+    """Nodes below the macro's own level, as ngspice names them inside an instance of the macro."""
+    level, path = MACRO, []
+    for depth, name in enumerate(route):
+        if level not in subckts or name not in subckts:
+            fail("subcircuit %s or %s missing from the kit netlist" % (level, name))
+        found = [instance for instance in subckts[level]["instances"] if instance[2] == name]
+        if len(found) != 1:
+            fail("%d instances of %s in %s, expected one" % (len(found), name, level))
+        instance, nodes, _ = found[0]
+        if depth < len(route) - 1:
+            path.append(instance.lower())
+            level = name
+            continue
+        if len(nodes) != len(subckts[name]["ports"]):
+            fail("instance %s connects %d nodes to %d ports" % (instance, len(nodes), len(subckts[name]["ports"])))
+        connected = dict(zip(subckts[name]["ports"], nodes))
+        missing = [port for port in ports if port not in connected]
+        if missing:
+            fail("%s has no port %s" % (name, ", ".join(missing)))
+        return [".".join(path + [connected[port].lower()]) for port in ports]
+
+
 def spread(values):
     return {"mean": round(statistics.mean(values), 3), "min": round(min(values), 3), "max": round(max(values), 3)}
 
@@ -232,7 +291,7 @@ def extract(magic, tech, source, cells, cell_name, build, extracted, start):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Extract the wire capacitance of the SRAM macro's long nets.")
+    parser = argparse.ArgumentParser(description="Extract the wire capacitance of the SRAM macro's long and control nets.")
     parser.add_argument("build", help="build folder for the layout copy, extraction and results")
     parser.add_argument("--cell", default=MACRO, help="cell to extract, the macro or " + ARRAY)
     parser.add_argument("--reuse", action="store_true", help="read the extraction already in the build folder")
@@ -288,6 +347,16 @@ def main():
     if empty:
         fail("no nets found for " + ", ".join(empty))
 
+    # name the control nets as the kit netlist does
+    routed = {name: route for name, route in NETLIST_ROUTES.items() if name in classes}
+    nodes = {}
+    if routed:
+        subckts = read_subckts(kit_path("libs.ref", "sky130_sram_macros", "spice", MACRO + ".spice"))
+        for name, (route, ports) in routed.items():
+            nodes[name] = netlist_nodes(subckts, route, ports)
+            if len(nodes[name]) != len(members[name]):
+                fail("%s: %d nets in the layout, %d in the kit netlist" % (name, len(members[name]), len(nodes[name])))
+
     # sum wire capacitance and device load
     by_net = {}
     for terminals, model, params in devices:
@@ -315,6 +384,8 @@ def main():
                  "device_ff_at_0v_and_vdd": {"net": middle["net"], "without_junction_area": zero,
                                              "with_drawn_junctions": drawn},
                  "nets": rows}
+        if name in nodes:
+            entry["netlist_nodes"] = nodes[name]
         if name in EDGES:
             inner = [row["wire_ff"] for row in rows if row["index"] not in ("0", str(EDGES[name]))]
             edge = [row["wire_ff"] for row in rows if row["index"] in ("0", str(EDGES[name]))]
@@ -331,6 +402,8 @@ def main():
             name, entry["count"], wire["mean"], wire["min"], wire["max"], entry["coupling_ff"]["mean"],
             load["without_junction_area"][0], load["without_junction_area"][1],
             load["with_drawn_junctions"][0], load["with_drawn_junctions"][1]))
+        if "netlist_nodes" in entry:
+            say("%-9s netlist nodes %s" % ("", " ".join(entry["netlist_nodes"])))
         if "edge_ff" in entry:
             say("%-9s edge lines %s, inner %.2f to %.2f" % (
                 "", " ".join("%.2f" % value for value in entry["edge_ff"]),
