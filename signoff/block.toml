@@ -16,7 +16,9 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/stabilizer/views/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib = { slow = "build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", typical = "build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib", fast = "build/stabilizer/views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
 gds = "build/stabilizer/views/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+# The port-1 clock check is bound to the model, so that the bench, the mutants and the gate
+# simulation all run it without a change to the locked file list
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/checks/sram_port1_check.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
