@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import json
+import math
 import os
 import re
 import subprocess
@@ -175,6 +176,241 @@ def read_deck(corner, clock_slew, load, full=False, high=None):
     return deck
 
 
+# Back-to-back reads at each grade's waveform, at the read's worse end of the duty tolerance: the high
+# phase as long and the low phase as short as the grade allows
+GRADES = {"80mhz": {"high": 6.5, "low": 6.0}, "100mhz": {"high": 4.0, "low": 6.0}}
+PAIR_GRID_SLEWS = [0.02, 0.06, 0.12, 0.30]
+PAIR_GRID_LOADS = [0.0015, 0.004, 0.010, 0.030]
+PAIR_MID_SLEW = 0.06
+PAIR_MID_LOAD = 0.004
+# Time after the rise that ends the last read to keep, past its slowest change
+PAIR_TAIL = {"ss": 6.2, "tt": 3.6, "ff": 2.6}
+# Settled leakage of the whole macro (mW), clock low, from the leakage decks of release 1.4
+SETTLED_LEAKAGE = {"ss": 0.04961, "tt": 0.10906, "ff": 0.52785}
+PAIR_WORDS = {FIRST: PATTERN, PARTNER: INVERSE, SAME_COLUMN: PATTERN}
+START_PERIOD, START_HIGH = 3.0, 1.0
+WARM_UP = 0x10
+# Power-up from the contents before the first edge
+SETTLE = 2.0
+QUIET_BEFORE_FALL = 0.3
+RESTART_CHECK = 0.12
+# A fixed largest time step, and a relative tolerance ten times the default's: at the default a read
+# restarted at a quiet instant came 10 ps faster than the unsplit run, at this one within 2 ps
+MAX_STEP = 0.05
+PAIR_OPTIONS = "reltol=1e-4"
+STATE_WINDOW = 0.1
+
+
+def pair_deck(corner, grade, clock_slew, load, full=False, settled=False, high=None):
+    """A read of FIRST and then of its partner column, back to back at the grade's waveform, and the
+    next rise with an access in the partner's column. The cells start at their contents; a deselected
+    cycle clocks port 1 and a read of a word of zeros on another row precharges the bit lines first,
+    as the block's reads follow one another, and leaves dout0 quiet for the state check."""
+    waveform = dict(GRADES[grade])
+    if high is not None:
+        waveform["high"] = high
+    cycles = [Cycle(csb=1, address=FIRST), Cycle(csb=0, address=WARM_UP), Cycle(csb=0, address=FIRST),
+              Cycle(csb=0, address=PARTNER), Cycle(csb=0, address=SAME_COLUMN)]
+    memory = memory_with(PAIR_WORDS)
+    deck = Deck(corner, cycles, memory, clock_slew=clock_slew, load=load, full=full,
+                high=waveform["high"], period=waveform["high"] + waveform["low"])
+    deck.cells = memory
+    deck.options = PAIR_OPTIONS
+    deck.max_step = MAX_STEP
+    deck.settle = SETTLE
+    deck.start += SETTLE
+    deck.periods[0], deck.highs[0] = START_PERIOD, START_HIGH
+    first, partner, same = 2, 3, 4
+    # A settled deck gives the read of zeros a wide low phase, so that the instant before the first
+    # read's rise is quiet at every grade; the 100 MHz high phase ends before the bit lines settle
+    if settled:
+        deck.periods[1] = waveform["high"] + WIDE_LOW
+        deck.quiet = deck.rise(first) - QUIET_BEFORE_FALL
+    else:
+        deck.quiet = deck.fall(first) - QUIET_BEFORE_FALL
+    deck.reads = (first, partner)
+    deck.expected = {first: PATTERN, partner: INVERSE}
+    deck.stop = deck.rise(same) + PAIR_TAIL[corner.process]
+    deck.measures = pair_measures(deck)
+    deck.dumps = [(deck.quiet, "initial.ic")]
+    return deck
+
+
+def quiet_instant(deck, k):
+    """In read k's high phase, with the bit lines precharged and dout0 settled after the reset."""
+    return deck.fall(k) - QUIET_BEFORE_FALL
+
+
+def prefix_figures(deck, figures, failed, folder):
+    """The state before the first read's fall, judged as any deck's initial state."""
+    if "state_current" not in figures:
+        raise RuntimeError("prefix: no supply current before the first read's fall")
+    return {"state": check_state(deck, os.path.join(folder, "initial.ic"), figures["state_current"])}
+
+
+def restart_at_quiet(deck, state):
+    """Start a pair deck at the first read's quiet instant from the state a prefix run left there."""
+    with open(state) as text:
+        found = re.search(r"Recorded at simulation time: (\S+)", text.read())
+    if not found:
+        raise RuntimeError("%s: no time in the state file" % state)
+    origin = float(found.group(1)) * 1e9
+    stop = deck.stop + deck.origin
+    deck.state, deck.origin = os.path.abspath(state), origin
+    deck.stop = stop - origin
+    deck.dumps = [(RESTART_CHECK, "initial.ic")]
+    deck.measures = pair_measures(deck)
+    deck.measures.append("meas tran state_current avg supply from=%gn to=%gn" % (RESTART_CHECK - 0.07, RESTART_CHECK))
+    return deck
+
+
+def between_points():
+    """The middle of every square of the read grid, the squares nearest the layout's point first."""
+    squares = sorted(((i, j) for i in range(len(PAIR_GRID_SLEWS) - 1) for j in range(len(PAIR_GRID_LOADS) - 1)),
+                     key=lambda square: (max(square), square))
+    return [((PAIR_GRID_SLEWS[i] + PAIR_GRID_SLEWS[i + 1]) / 2, (PAIR_GRID_LOADS[j] + PAIR_GRID_LOADS[j + 1]) / 2)
+            for i, j in squares]
+
+
+def pair_measures(deck, reads=None, tails=True):
+    corner = deck.corner
+    vdd = corner.vdd
+    half = vdd / 2
+    lines = []
+    previous = {}
+    reads = reads or deck.reads
+
+    def after(t):
+        return max(t, 0.0)
+
+    for k in reads:
+        fall, next_rise = deck.fall(k), deck.rise(k + 1)
+        word = deck.expected[k]
+        for bit in range(32):
+            pin = "v(dout0_%d)" % bit
+            if (word >> bit) & 1:
+                # Access at 50%, the 90% point, and the slew of the rise
+                lines.append("meas tran fd%d_%d trig v(clk0) val=%g fall=1 td=%gn targ %s val=%g rise=1 td=%gn"
+                             % (k, bit, half, after(fall - 0.5), pin, half, after(fall - 0.5)))
+                lines.append("meas tran full%d_%d trig v(clk0) val=%g fall=1 td=%gn targ %s val=%g rise=1 td=%gn"
+                             % (k, bit, half, after(fall - 0.5), pin, 0.9 * vdd, after(fall - 0.5)))
+                lines.append("meas tran slew%d_%d trig %s val=%g rise=1 td=%gn targ %s val=%g rise=1 td=%gn"
+                             % (k, bit, pin, 0.1 * vdd, after(fall - 0.5), pin, 0.9 * vdd, after(fall - 0.5)))
+                # The earliest change after the next rise, which every read's reset makes a fall
+                if tails or k != reads[-1]:
+                    lines.append("meas tran minf%d_%d trig v(clk0) val=%g rise=1 td=%gn targ %s val=%g fall=1 td=%gn"
+                                 % (k + 1, bit, half, after(next_rise - 0.5), pin, half, after(next_rise - 0.5)))
+                    lines.append("meas tran slewf%d_%d trig %s val=%g fall=1 td=%gn targ %s val=%g fall=1 td=%gn"
+                                 % (k + 1, bit, pin, 0.9 * vdd, after(next_rise - 0.5), pin, 0.1 * vdd, after(next_rise - 0.5)))
+            else:
+                # A zero stays low while the data is valid
+                lines.append("meas tran zero%d_%d max %s from=%gn to=%gn" % (k, bit, pin, next_rise - 0.3, next_rise + 1.0))
+        previous[k + 1] = word
+    # Read energy: the second read's high and low phase, and one period between quiet instants
+    first, partner = reads[0], reads[1] if len(reads) > 1 else None
+    lines.append("let supply = -i(Vdd)")
+    if partner is not None and deck.rise(partner + 1) <= deck.stop:
+        lines.append("meas tran charge_high integ supply from=%gn to=%gn" % (deck.rise(partner), deck.fall(partner)))
+        lines.append("meas tran charge_low integ supply from=%gn to=%gn" % (deck.fall(partner), deck.rise(partner + 1)))
+    if partner is not None and deck.fall(partner) - 0.3 <= deck.stop:
+        lines.append("meas tran charge_period integ supply from=%gn to=%gn"
+                     % (max(deck.fall(first) - 0.3, 0), deck.fall(partner) - 0.3))
+    # Supply before the first edge
+    # Supply at the quiet instant before the first read, where the state is judged
+    if deck.origin == 0 and hasattr(deck, "quiet"):
+        lines.append("meas tran state_current avg supply from=%gn to=%gn" % (deck.quiet - STATE_WINDOW, deck.quiet))
+    return lines
+
+
+def read_state(path):
+    """Node voltages of a state file written by wrnodev, and the time it was taken."""
+    voltages, at = {}, None
+    for line in open(path):
+        found = re.match(r"\.ic v\(([^)]+)\)\s*=\s*(\S+)", line)
+        if found:
+            voltages[found.group(1).lower()] = float(found.group(2))
+        elif "Recorded at simulation time" in line:
+            at = float(line.split(":")[1]) * 1e9
+        elif line.strip() and not line.startswith("*"):
+            raise RuntimeError("%s: unread line %r" % (path, line.strip()))
+    return voltages, at
+
+
+def check_state(deck, state_path, current=None, judge_supply=True):
+    """Every storage node of a whole cell within 10% of the rail its contents give, and the supply
+    within twice the corner's settled leakage. A run restarted after a read judges the nodes only,
+    since its supply still carries the read's tail."""
+    vdd = deck.corner.vdd
+    voltages, at = read_state(state_path)
+    wanted = deck.cell_nodes()
+    missing = [node for node, _ in wanted if node.lower() not in voltages]
+    if missing:
+        raise RuntimeError("state check: %d storage nodes missing from %s, e.g. %s" % (len(missing), state_path, missing[0]))
+    wrong = [(node, voltages[node.lower()]) for node, value in wanted
+             if abs(voltages[node.lower()] - value * vdd) > 0.1 * vdd]
+    result = {"storage_nodes": len(wanted), "storage_off_rail": len(wrong), "at_ns": at,
+              "worst_storage_offset_v": max(abs(voltages[n.lower()] - v * vdd) for n, v in wanted)}
+    if current is None:
+        raise RuntimeError("state check: no supply current before the first edge")
+    limit = 2 * SETTLED_LEAKAGE[deck.corner.process] / vdd * 1e-3
+    result["supply_ua"] = current * 1e6
+    result["supply_limit_ua"] = limit * 1e6
+    if judge_supply and current > limit:
+        raise RuntimeError("state check: supply %.1f uA over twice the settled leakage, %.1f uA"
+                           % (current * 1e6, limit * 1e6))
+    if wrong:
+        raise RuntimeError("state check: %d storage nodes off their rail, e.g. %s at %.3f V" % (len(wrong), wrong[0][0], wrong[0][1]))
+    return result
+
+
+def pair_figures(deck, figures, failed, folder):
+    corner = deck.corner
+    vdd = corner.vdd
+
+    def value(name):
+        if name not in figures:
+            raise RuntimeError("pair deck: %s not measured (failed: %s)" % (name, sorted(failed)[:5]))
+        return figures[name] * 1e9
+
+    result = {"reads": {}}
+    for k in deck.reads:
+        word = deck.expected[k]
+        ones = [b for b in range(32) if (word >> b) & 1]
+        zeros = [b for b in range(32) if not (word >> b) & 1]
+        risen = [b for b in zeros if value("zero%d_%d" % (k, b)) > 0.1 * vdd * 1e9]
+        if risen:
+            raise RuntimeError("pair deck: read %d wrong, bits %s rose" % (k, risen[:4]))
+        # Valid data: every one at 90% before the next rise's reset takes it below half
+        window = min(deck.rise(k + 1) + value("minf%d_%d" % (k + 1, b)) - deck.fall(k) - value("full%d_%d" % (k, b))
+                     for b in ones)
+        if window <= 0:
+            raise RuntimeError("pair deck: read %d never valid at dout0 (window %.3f ns)" % (k, window))
+        result["reads"][str(k)] = {
+            "t_fd": max(value("fd%d_%d" % (k, b)) for b in ones),
+            "t_fd_min": min(value("fd%d_%d" % (k, b)) for b in ones),
+            "rise_slew": max(value("slew%d_%d" % (k, b)) for b in ones),
+            "t_min": min(value("minf%d_%d" % (k + 1, b)) for b in ones),
+            "fall_slew": max([figures[n] * 1e9 for n in ("slewf%d_%d" % (k + 1, b) for b in ones) if n in figures],
+                             default=None),
+            "valid_window": window}
+    first, partner = deck.reads
+    result["t_fd"] = max(r["t_fd"] for r in result["reads"].values())
+    result["t_min_partner_fall"] = result["reads"][str(first)]["t_min"]
+    result["t_min_same_fall"] = result["reads"][str(partner)]["t_min"]
+    result["rise_slew"] = max(r["rise_slew"] for r in result["reads"].values())
+    # The last change's fall may end after the deck at the heaviest loads; the first read's is whole
+    if result["reads"][str(first)]["fall_slew"] is None:
+        raise RuntimeError("pair deck: no fall slew after the first read")
+    result["fall_slew"] = max(r["fall_slew"] for r in result["reads"].values() if r["fall_slew"] is not None)
+    for name in ("charge_high", "charge_low", "charge_period"):
+        if name in figures:
+            result[name.replace("charge", "read_energy") + "_pj"] = figures[name] * vdd * 1e12
+    if "state_current" not in figures:
+        raise RuntimeError("pair deck: no supply current before the first edge")
+    result["state"] = check_state(deck, os.path.join(folder, "initial.ic"), figures["state_current"])
+    return result
+
+
 # Leakage: the reduced netlist idle for 60 ns with the clock low, and one bit cell's latch at its
 # operating point, which the lumped rows leave out. The transient operating point is not settled enough
 # to read leakage at its end: the whole netlist drew 5 to 12 mW there, rising toward the fast corner.
@@ -295,7 +531,8 @@ WIDE_HIGH = 4.5
 # The 100 MHz grade's high phase at its worse duty (38/62 less 2% of the period), less 0.1 ns
 SHORT_HIGH = 3.5
 WIDE_LOW = 10.0
-READ_SETTLED = {"ss": 6.8, "tt": 4.2, "ff": 2.8}
+# Below the least t_min of release 1.4 at each corner by 0.1 ns
+EARLIEST_CHANGE = {"ss": 3.35, "tt": 1.70, "ff": 1.18}
 
 
 class PulseSearch:
@@ -339,11 +576,12 @@ class PulseSearch:
         lines = []
         reads = [(k, cycles[k].address) for k in range(count + 1, len(cycles)) if cycles[k].csb == 0 and cycles[k].web == 1]
         words = {FIRST: PATTERN, PARTNER: INVERSE}
-        # A read with a short low phase passes when its data stands at dout0 at the time a read with a
-        # wide phase settles, even after the next rise: the sense amplifiers resolved in time
-        settled = READ_SETTLED[self.corner.process]
+        # A read after a short low phase passes when its data stands at dout0 just before the earliest
+        # change after the next rise, which the sense amplifiers' resolving in time gives; a wide-phase
+        # read is judged at the end of its low phase
         for k, address in reads:
-            at = deck.fall(k) + settled if self.phase == "low" else deck.rise(k + 1) - 0.02
+            narrow = self.phase == "low" and k not in deck.wide_reads and deck.periods.get(k, 0) - deck.highs.get(k, 0) < WIDE_LOW
+            at = deck.rise(k + 1) + EARLIEST_CHANGE[self.corner.process] if narrow else deck.rise(k + 1) - 0.02
             for bit in range(32):
                 lines.append("meas tran data%d_%d find v(dout0_%d) at=%gn" % (k, bit, bit, at))
             for bit in (0, 1, 2, 3):
@@ -552,35 +790,150 @@ def pulse_bound(results, phase, process):
     raise SystemExit("characterize: no %s pulse width at ss" % phase)
 
 
-def collect(results, measured_path):
-    """Assemble each corner's tables from the runs' results."""
+def read_grid(results, process):
+    """Each table entry at the worse of the two grades' waveforms, and, for every square of the grid,
+    how far a read between its points is slower (t_fd) or earlier (t_min) than the table reads there."""
+    def point(kind, grade, slew, load):
+        name = "%s_%s_%s_s%g_c%g" % (kind, grade, process, slew, load)
+        if name not in results:
+            raise SystemExit("characterize: no result %s" % name)
+        return results[name]
+
+    def t_min(r):
+        return min(r["t_min_partner_fall"], r["t_min_same_fall"])
+
+    # A grade not simulated at a point takes the other grade's figure moved by the most that it was
+    # worse at this corner's points that have both
+    def pair_of(slew, load):
+        return {grade: results.get("pair_%s_%s_s%g_c%g" % (grade, process, slew, load)) for grade in GRADES}
+
+    both = [pair_of(s, c) for s in PAIR_GRID_SLEWS for c in PAIR_GRID_LOADS]
+    both = [p for p in both if all(p.values())]
+    shift = {}
+    for grade in GRADES:
+        other = [g for g in GRADES if g != grade][0]
+        if len(both) < 4:
+            shift[grade] = None
+            continue
+        shift[grade] = {"t_fd": max(p[grade]["t_fd"] - p[other]["t_fd"] for p in both),
+                        "t_min": min(t_min(p[grade]) - t_min(p[other]) for p in both),
+                        "rise_slew": max(p[grade]["rise_slew"] - p[other]["rise_slew"] for p in both),
+                        "fall_slew": max(p[grade]["fall_slew"] - p[other]["fall_slew"] for p in both)}
+    stood_in = []
+
+    def reads_at(slew, load):
+        found = pair_of(slew, load)
+        reads = [r for r in found.values() if r]
+        for grade, r in found.items():
+            if r:
+                continue
+            if shift[grade] is None or not reads:
+                raise SystemExit("characterize: no %s read at %s, %g ns, %g pF" % (grade, process, slew, load))
+            other = reads[0]
+            stood_in.append("%s at %g ns, %g pF" % (grade, slew, load))
+            reads.append({"t_fd": other["t_fd"] + max(shift[grade]["t_fd"], 0.0),
+                          "t_min_partner_fall": t_min(other) + min(shift[grade]["t_min"], 0.0),
+                          "t_min_same_fall": t_min(other) + min(shift[grade]["t_min"], 0.0),
+                          "rise_slew": other["rise_slew"] + max(shift[grade]["rise_slew"], 0.0),
+                          "fall_slew": other["fall_slew"] + max(shift[grade]["fall_slew"], 0.0)})
+        return reads
+
+    tables = {"t_fd": [], "t_min": [], "rise_slew": [], "fall_slew": []}
+    for slew in PAIR_GRID_SLEWS:
+        rows = {key: [] for key in tables}
+        for load in PAIR_GRID_LOADS:
+            reads = reads_at(slew, load)
+            rows["t_fd"].append(max(r["t_fd"] for r in reads))
+            rows["t_min"].append(min(t_min(r) for r in reads))
+            rows["rise_slew"].append(max(r["rise_slew"] for r in reads))
+            rows["fall_slew"].append(max(r["fall_slew"] for r in reads))
+        for key in tables:
+            tables[key].append(rows[key])
+    excess = {"t_fd": {}, "t_min": {}}
+    for i in range(len(PAIR_GRID_SLEWS) - 1):
+        for j in range(len(PAIR_GRID_LOADS) - 1):
+            slew = (PAIR_GRID_SLEWS[i] + PAIR_GRID_SLEWS[i + 1]) / 2
+            load = (PAIR_GRID_LOADS[j] + PAIR_GRID_LOADS[j + 1]) / 2
+            names = ["between_%s_%s_s%g_c%g" % (grade, process, slew, load) for grade in GRADES]
+            if not any(name in results for name in names):
+                continue
+            reads = [results[name] for name in names if name in results]
+            corners = [(i, j), (i + 1, j), (i, j + 1), (i + 1, j + 1)]
+            middle = {key: sum(tables[key][a][b] for a, b in corners) / 4 for key in ("t_fd", "t_min")}
+            excess["t_fd"][(i, j)] = max(0.0, max(r["t_fd"] for r in reads) - middle["t_fd"])
+            excess["t_min"][(i, j)] = max(0.0, middle["t_min"] - min(t_min(r) for r in reads))
+    # A square not simulated between its points takes the largest excess of those that were
+    measured = sorted(excess["t_fd"])
+    if not measured:
+        raise SystemExit("characterize: no read between grid points at %s" % process)
+    squares = [(i, j) for i in range(len(PAIR_GRID_SLEWS) - 1) for j in range(len(PAIR_GRID_LOADS) - 1)]
+    for key in excess:
+        largest = max(excess[key].values())
+        for square in squares:
+            excess[key].setdefault(square, largest)
+    return tables, excess, measured, stood_in
+
+
+def bounded(tables, excess, t_fd_added, t_min_scale, t_fd_scale):
+    """Raise every t_fd entry by the largest excess of the squares it borders, lower t_min alike,
+    apply the whole netlist's ratios and the wire's delay, and round outward to 1 ps."""
+    rows, columns = len(tables["t_fd"]), len(tables["t_fd"][0])
+
+    def bordering(key, a, b):
+        return max([excess[key].get((i, j), 0.0) for i in (a - 1, a) for j in (b - 1, b)
+                    if 0 <= i < rows - 1 and 0 <= j < columns - 1])
+
+    t_fd = [[math.ceil(((tables["t_fd"][a][b] + bordering("t_fd", a, b)) * t_fd_scale + t_fd_added) * 1000 - 1e-9) / 1000
+             for b in range(columns)] for a in range(rows)]
+    t_min = [[math.floor((tables["t_min"][a][b] - bordering("t_min", a, b)) * t_min_scale * 1000 + 1e-9) / 1000
+              for b in range(columns)] for a in range(rows)]
+    return t_fd, t_min
+
+
+def outward(bracket):
+    """A bisection's passing end moved out by its resolution."""
+    failing, passing = bracket
+    return round(passing + (passing - failing), 4)
+
+
+def collect(results, measured_path, corrections):
+    """Assemble each corner's tables from the runs' results, as bounds."""
     corners = {}
+    notes = []
     for corner_name in CORNER_NAMES:
         corner = corner_by_name(corner_name)
         process = corner.process
-
-        def read(slew, load):
-            return results["read_%s_s%g_c%g" % (process, slew, load)]
-
-        def grid(key, pick=None):
-            return [[round(pick(read(s, c)) if pick else read(s, c)[key], 4) for c in LOADS] for s in CLOCK_SLEWS]
-
-        def t_min_fall(r):
-            return min(r["t_min_partner_fall"], r["t_min_same_fall"])
-
-        def t_min_rise(r):
-            return r["t_min_partner_rise"] if r["t_min_partner_rise"] is not None else t_min_fall(r)
+        tables, excess, measured_squares, stood_in = read_grid(results, process)
+        correction = corrections.get(process, {})
+        t_fd_scale = max(1.0, correction.get("t_fd_ratio", 1.0))
+        t_min_scale = min(1.0, correction.get("t_min_ratio", 1.0))
+        energy_scale = max(1.0, correction.get("energy_ratio", 1.0))
+        wire = correction.get("far_bit_ns", 0.0)
+        added = wire if wire > 0.002 else 0.0
+        t_fd, t_min = bounded(tables, excess, added, t_min_scale, t_fd_scale)
+        notes.append("%s: t_fd x %.4f + %.4f ns, t_min x %.4f, energy x %.4f (%s); %d of 9 squares simulated between "
+                     "their points, the others take the largest excess; %d grid points of one grade stood in for by the "
+                     "other's, moved by the most it was worse"
+                     % (process, t_fd_scale, added, t_min_scale, energy_scale, correction.get("basis", "no correction"),
+                        len(measured_squares), len(stood_in)))
+        slews = [[round(v, 4) for v in row] for row in tables["rise_slew"]]
+        falls = [[round(v, 4) for v in row] for row in tables["fall_slew"]]
 
         constraints = {}
         for kind in ("setup", "hold"):
             constraints[kind] = {}
             for group in PIN_GROUPS:
                 constraints[kind][group] = {
-                    edge: [[round(results["%s_%s_t%g" % (kind, process, slew)]["results"][group][edge], 4)
-                            for slew in CONSTRAINT_SLEWS]] for edge in ("rise", "fall")}
-        # Energy and pin charge from the read at the sharpest clock and lightest load
-        middle = read(CLOCK_SLEWS[0], LOADS[0])
+                    edge: [[outward(results["%s_%s_t%g" % (kind, process, slew)]["bounds"]["%s_%d" % (group, direction)])
+                            for slew in CONSTRAINT_SLEWS]] for edge, direction in (("rise", 1), ("fall", 0))}
+
+        # Read energy per grade at the layout's point; the views take the higher
+        reads = {grade: results["pair_%s_%s_s%g_c%g" % (grade, process, PAIR_MID_SLEW, PAIR_MID_LOAD)] for grade in GRADES
+                 if "pair_%s_%s_s%g_c%g" % (grade, process, PAIR_MID_SLEW, PAIR_MID_LOAD) in results}
+        read_energy = {phase: max(r["read_energy_%s_pj" % phase] for r in reads.values()) * energy_scale
+                       for phase in ("high", "low")}
         energy = results["energy_" + process]
+        middle = results.get("midpoint_" + process) or results["read_%s_s%g_c%g" % (process, CLOCK_SLEWS[0], LOADS[0])]
         caps = dict(middle["pin_cap_pf"], **energy["pin_cap_pf"])
         capacitance = {"clk0": caps["clk0"], "addr0": caps["addr0_0"], "din0": caps["din0_0"],
                        "wmask0": caps["wmask0_0"], "csb0": caps["csb0"], "web0": caps["web0"]}
@@ -588,25 +941,26 @@ def collect(results, measured_path):
         capacitance.update({"clk1": capacitance["clk0"], "addr1": capacitance["addr0"], "csb1": capacitance["csb0"]})
         corners[corner_name] = {
             "process": process, "vdd": corner.vdd, "temp": corner.temp,
-            "clk_slew_ns": CLOCK_SLEWS, "load_pf": LOADS,
-            "read_fall_to_dout": {"cell_rise": grid("t_fd"), "cell_fall": grid("t_fd"),
-                                  "rise_transition": grid("rise_slew"), "fall_transition": grid("fall_slew")},
-            "rise_to_dout_change": {"cell_rise": grid(None, t_min_rise), "cell_fall": grid(None, t_min_fall),
-                                    "rise_transition": grid("rise_slew"), "fall_transition": grid("fall_slew")},
+            "clk_slew_ns": PAIR_GRID_SLEWS, "load_pf": PAIR_GRID_LOADS,
+            "read_fall_to_dout": {"cell_rise": t_fd, "cell_fall": t_fd, "rise_transition": slews, "fall_transition": falls},
+            "rise_to_dout_change": {"cell_rise": t_min, "cell_fall": t_min, "rise_transition": slews, "fall_transition": falls},
             "constraint_related_slew_ns": [CONSTRAINT_RELATED_SLEW],
             "constraint_slew_ns": CONSTRAINT_SLEWS,
             "setup": constraints["setup"], "hold": constraints["hold"],
             "min_pulse_width": {phase: round(pulse_bound(results, phase, process), 4) for phase in ("high", "low")},
             "capacitance_pf": {pin: round(value, 5) for pin, value in capacitance.items()},
-            "energy_pj": {"read": {"rise": round(middle["read_energy_high_pj"], 3), "fall": round(middle["read_energy_low_pj"], 3)},
+            "energy_pj": {"read": {"rise": round(read_energy["high"], 3), "fall": round(read_energy["low"], 3)},
                           "write": {k: round(v, 3) for k, v in energy["write"].items()},
                           "deselected": {k: round(v, 3) for k, v in energy["deselected"].items()}},
             "leakage_mw": round(results["leakage_" + process]["leakage_mw"], 5),
         }
-    bounded = ["the %s phase's minimum width at %s is the ss figure" % (phase, c) for c in ("tt", "ff")
-               for phase in ("high", "low") if "pulse_%s_%s" % (phase, c) not in results]
+    bounded_by_ss = ["the %s phase's minimum width at %s is the ss figure" % (phase, c) for c in ("tt", "ff")
+                     for phase in ("high", "low") if "pulse_%s_%s" % (phase, c) not in results]
     measured = {"macro": MACRO, "generator": "sram/characterize.py",
-                "note": "Written by sram/characterize.py from its runs; do not edit. " + "; ".join(bounded),
+                "note": "Written by sram/characterize.py from its runs; do not edit. Read tables are bounds: the worse "
+                        "of both grades' waveforms, raised (t_fd) or lowered (t_min) by the most a read between grid "
+                        "points differs from the table there, rounded outward to 1 ps; setup and hold are bisections "
+                        "moved outward by their resolution. " + "; ".join(notes + bounded_by_ss),
                 "corners": corners}
     with open(measured_path, "w") as out:
         out.write(json.dumps(measured, indent=1, sort_keys=True) + "\n")
@@ -633,8 +987,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=12)
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--steps", default="read,energy,sweep")
+    parser.add_argument("--grades", default=",".join(GRADES))
     parser.add_argument("--netlists", help="write the judged netlists into this folder and stop")
     parser.add_argument("--measured", help="assemble the measurements file from the results and stop")
+    parser.add_argument("--earlier", action="append", default=[],
+                        help="results of earlier runs that this folder's results override, for --measured")
+    parser.add_argument("--corrections", help="the whole netlist's ratios and the wire's delay per corner, for --measured")
     args = parser.parse_args()
     if args.netlists:
         write_judged_netlists(args.netlists)
@@ -645,7 +1003,12 @@ def main():
     results_path = os.path.join(args.out, "results.json")
     results = json.load(open(results_path)) if os.path.exists(results_path) else {}
     if args.measured:
-        collect(results, args.measured)
+        merged = {}
+        for path in args.earlier:
+            merged.update(json.load(open(path)))
+        merged.update(results)
+        corrections = json.load(open(args.corrections))["corners"] if args.corrections else {}
+        collect(merged, args.measured, corrections)
         return
     lock = threading.Lock()
 
@@ -666,6 +1029,33 @@ def main():
         keep(name, value)
         log("%s done in %d s" % (name, seconds))
         return value
+
+    def one_in_folder(name, deck, judge):
+        if name in results:
+            log("%s done before" % name)
+            return results[name]
+        folder = os.path.join(args.out, name)
+        figures, failed, seconds = run(folder, deck.write(folder), args.timeout)
+        value = judge(deck, figures, failed, folder)
+        value["seconds"] = round(seconds)
+        keep(name, value)
+        log("%s done in %d s%s" % (name, seconds, ": t_fd %.4f ns" % value["t_fd"] if "t_fd" in value else ""))
+        return value
+
+    def grid_of(corner, grade, points):
+        prefix = "prefix_%s_%s" % (grade, corner.process)
+        deck = pair_deck(corner, grade, PAIR_MID_SLEW, PAIR_MID_LOAD, settled=True)
+        deck.stop = deck.quiet + 0.1
+        deck.measures = ["let supply = -i(Vdd)", "meas tran state_current avg supply from=%gn to=%gn"
+                         % (deck.quiet - STATE_WINDOW, deck.quiet)]
+        one_in_folder(prefix, deck, prefix_figures)
+        state = os.path.join(args.out, prefix, "initial.ic")
+        for kind, clock_slew, load in points:
+            name = "%s_%s_%s_s%g_c%g" % (kind, grade, corner.process, clock_slew, load)
+            deck = pair_deck(corner, grade, clock_slew, load, settled=True)
+            restart_at_quiet(deck, state)
+            # Each grid point is a deck of its own in the pool; this thread waits for none
+            futures.append(pool.submit(one_in_folder, name, deck, pair_figures))
 
     def chain(name, sweep, decks=SEARCH_DECKS):
         if name in results:
@@ -693,6 +1083,23 @@ def main():
                         name = "read_%s_s%g_c%g" % (corner.process, clock_slew, load)
                         deck = read_deck(corner, clock_slew, load)
                         futures.append(pool.submit(one, name, deck, lambda f, x, c=corner, d=deck: read_figures(c, d, f, x)))
+        for corner in corners:
+            # Back-to-back reads at each grade's waveform over the grid and between its points, each
+            # restarted from the state before the first read's fall that one unsplit run gives
+            for grade in args.grades.split(","):
+                points = []
+                if "pair" in steps:
+                    points += [("pair", s, c) for s in PAIR_GRID_SLEWS for c in PAIR_GRID_LOADS]
+                if "between" in steps:
+                    points += [("between", s, c) for s, c in between_points()]
+                if points:
+                    futures.append(pool.submit(grid_of, corner, grade, points))
+            if "trend" in steps and corner.process == "ss":
+                # The 100 MHz grade's high phase at 3.6 ns, against its 4.0 ns at the same point
+                for high in (3.6, 4.0):
+                    name = "trend_%s_h%g" % (corner.process, high)
+                    deck = pair_deck(corner, "100mhz", PAIR_MID_SLEW, PAIR_MID_LOAD, settled=True, high=high)
+                    futures.append(pool.submit(one_in_folder, name, deck, pair_figures))
         for corner in corners:
             if "leak" in steps:
                 name = "leakage_%s" % corner.process
@@ -753,8 +1160,12 @@ def main():
                     for slew in CONSTRAINT_SLEWS:
                         name = "%s_%s_t%g" % (kind, corner.process, slew)
                         futures.append(pool.submit(chain, name, Sweep(kind, corner, slew)))
+        # Grid runs add their points' decks as they go, so walk the list as it grows
         failures = 0
-        for future in concurrent.futures.as_completed(futures):
+        done = 0
+        while done < len(futures):
+            future = futures[done]
+            done += 1
             try:
                 future.result()
             except Exception as error:

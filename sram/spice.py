@@ -57,7 +57,8 @@ def wire_loads():
 
 
 TOP_LOADS = {"rbl_bl_0": ["rbl_bl0"], "rbl_bl_1": ["rbl_bl1"], "clk0": ["clk0"], "clk_buf0": ["clk_buf0"],
-             "dout0": ["dout0[%d]" % bit for bit in range(WORD_BITS)]}
+             "dout0": ["dout0[%d]" % bit for bit in range(WORD_BITS)], "s_en0": ["s_en0"], "p_en_bar0": ["p_en_bar0"]}
+BANK_LOADS = {"sel0": ["sel0_0", "sel0_1"]}
 
 
 def macro_netlist():
@@ -207,7 +208,10 @@ def array_text(netlist, kept_rows, memory, wire):
 INPUT_STAGE = ("Xcontrol0", "Xrow_address0 ", "Xcol_address0", "Xwmask_dff0", "Xdata_dff0", "C", "R", ".")
 
 
-def write_netlist(path, kept_rows, memory, wire=None, input_stage=False):
+CONTROL_LOADS = ("s_en0", "p_en_bar0", "sel0")
+
+
+def write_netlist(path, kept_rows, memory, wire=None, input_stage=False, control=True):
     """The kit's macro netlist with its bit-cell array written for one deck.
 
     The input stage keeps port 0's control logic and input flops with the clock buffer's whole load,
@@ -216,24 +220,35 @@ def write_netlist(path, kept_rows, memory, wire=None, input_stage=False):
     """
     netlist = Netlist(macro_netlist())
     write_latch_models(os.path.join(os.path.dirname(path), "latch_models.spice"))
+    if wire and not control:
+        wire = {kind: value for kind, value in wire.items() if kind not in CONTROL_LOADS}
     blocks = []
     for name in netlist.order:
         if name == "bitcell_array":
             blocks.append(array_text(netlist, kept_rows, memory, wire))
+        elif name == "bank" and wire and not input_stage:
+            extra = ["Cwire_%s %s gnd %gf" % (net, net, wire[kind]) for kind, nets in BANK_LOADS.items()
+                     for net in nets if kind in wire]
+            text = shared_devices(netlist.text[name]).rstrip().split("\n")
+            blocks.append("\n".join(text[:-1] + extra + text[-1:]))
         elif name == MACRO and wire:
             extra = ["Cwire_%s %s vssd1 %gf" % (re.sub(r"\W", "_", net), net, wire[kind])
-                     for kind, nets in TOP_LOADS.items() for net in nets]
+                     for kind, nets in TOP_LOADS.items() for net in nets if kind in wire]
             text = shared_devices(netlist.text[name]).rstrip().replace("\n+", " ").split("\n")
             if input_stage:
                 text = [l for l in text if l.startswith(INPUT_STAGE) or not l.strip() or l.startswith("*")]
-                extra = [l for l in extra if "rbl" not in l and "dout" not in l] + ["Rreplica rbl_bl0 vccd1 1"]
+                extra = [l for l in extra if "rbl" not in l and "dout" not in l and "_en" not in l] + ["Rreplica rbl_bl0 vccd1 1"]
             blocks.append("\n".join(text[:-1] + extra + text[-1:]))
         else:
             blocks.append(shared_devices(netlist.text[name]))
+    # The layout's net names end in '#', which the simulator leaves out of a written state, so a run
+    # restarted from it would lose those nodes
+    text = "\n".join(re.sub(r"#", "_h", line) if not line.startswith("*") else line
+                     for line in "\n\n".join(blocks).split("\n"))
     with open(path, "w") as out:
         out.write("* %s for one deck, rows kept whole: %s\n" % (MACRO, "all" if len(kept_rows) == ROWS else
                                                              " ".join(str(r) for r in sorted(kept_rows))))
-        out.write("\n\n".join(blocks) + "\n")
+        out.write(text + "\n")
     return netlist
 
 
@@ -281,15 +296,23 @@ class Deck:
         self.input_stage = False
         self.measures = []
         self.step = 0.05
+        self.max_step = None
         self.start = 1.0
+        self.settle = 0.0
         self.options = "reltol=1e-3"
         self.stop = None
         self.threads = 1
+        self.origin = 0.0
+        self.state = None
+        self.cells = None
+        self.dumps = []
+        self.transient_op = True
+        self.control_load = True
 
-    # Clock edges
+    # Clock edges, on the time axis of this run, which starts at origin
     def rise(self, k):
         elapsed = sum(self.periods.get(j, self.period) for j in range(k))
-        return self.start + elapsed + 0.5 * self.clock_slew / 0.8
+        return self.start + elapsed + 0.5 * self.clock_slew / 0.8 - self.origin
 
     def fall(self, k):
         return self.rise(k) + self.highs.get(k, self.high)
@@ -307,7 +330,7 @@ class Deck:
     # Waveforms
     def clock_points(self):
         ramp = self.clock_slew / 0.8
-        points = [(0.0, 0.0)]
+        points = [(-self.origin, 0.0)]
         for k in range(len(self.cycles)):
             r, f = self.rise(k), self.fall(k)
             points += [(r - ramp / 2, 0.0), (r + ramp / 2, 1.0), (f - ramp / 2, 1.0), (f + ramp / 2, 0.0)]
@@ -316,7 +339,7 @@ class Deck:
     def input_points(self, pin):
         ramp = self.input_slew / 0.8
         level = self.cycles[0].level(pin)
-        points = [(0.0, float(level))]
+        points = [(-self.origin, float(level))]
         for k in range(1, len(self.cycles)):
             new = self.cycles[k].level(pin)
             if new == level:
@@ -331,17 +354,42 @@ class Deck:
         """Port 1 is clocked once, early in the first cycle, and then held low as the block ties it:
         deselected, or, for port1_row, selected on that row, as its flops may power up."""
         ramp = self.clock_slew / 0.8
-        return [(0.0, 0.0), (0.2, 0.0), (0.2 + ramp, 1.0), (0.5, 1.0), (0.5 + ramp, 0.0)]
+        at = self.settle + 0.2
+        return [(t - self.origin, v) for t, v in
+                [(0.0, 0.0), (at, 0.0), (at + ramp, 1.0), (at + 0.3, 1.0), (at + 0.3 + ramp, 0.0)]]
 
     @staticmethod
     def pwl(name, node, points, vdd):
-        body = " ".join("%.6gn %.6g" % (t, v * vdd) for t, v in points)
+        # Cut a restarted run's waveform at its time zero
+        points = sorted(points)
+        before = [p for p in points if p[0] < 0]
+        after = [p for p in points if p[0] >= 0]
+        if before:
+            t0, v0 = before[-1]
+            if after:
+                t1, v1 = after[0]
+                level = v0 + (v1 - v0) * (0 - t0) / (t1 - t0)
+            else:
+                level = v0
+            after = [(0.0, level)] + [p for p in after if p[0] > 0]
+        body = " ".join("%.6gn %.6g" % (t, v * vdd) for t, v in after)
         return "%s %s 0 PWL(%s)" % (name, node, body)
+
+    def cell_nodes(self):
+        """Storage nodes of every whole cell, with the level its contents give them."""
+        nodes = []
+        for row in sorted(self.kept_rows()):
+            for column in range(COLS):
+                value = self.cells.get((row, column), 0) if self.cells is not None else 0
+                path = "%s.xbit_r%d_c%d" % (ARRAY_PATH, row, column)
+                nodes.append(("%s.q" % path, value))
+                nodes.append(("%s.q_bar" % path, 1 - value))
+        return nodes
 
     def write(self, folder):
         os.makedirs(folder, exist_ok=True)
         netlist = write_netlist(os.path.join(folder, "macro.spice"), self.kept_rows(), self.memory, self.wire,
-                                self.input_stage)
+                                self.input_stage, self.control_load)
         pins = netlist.ports[MACRO]
         corner = self.corner
         vdd = corner.vdd
@@ -371,13 +419,32 @@ class Deck:
             elif base == "dout1":
                 lines.append("Cload_%s %s 0 1f" % (net(pin), net(pin)))
         lines.append("Xmem " + " ".join(net(p) for p in pins) + " " + MACRO)
+        # Initial state: every node of a restarted run, else the cells' contents
+        if self.state:
+            lines.append(".include %s" % os.path.abspath(self.state))
+        elif self.cells is not None:
+            with open(os.path.join(folder, "cells.ic"), "w") as out:
+                for node, value in self.cell_nodes():
+                    out.write(".ic v(%s)=%g\n" % (node, value * vdd))
+            lines.append(".include cells.ic")
         stop = self.stop if self.stop is not None else self.rise(len(self.cycles))
-        lines.append(".tran %gn %gn" % (self.step, stop))
         lines.append(".control")
         # Keep only the waveforms that the measures read
         saved = sorted(set(re.findall(r"\b([vi]\([\w.]+\))", "\n".join(self.measures))))
         lines.append("save " + " ".join(saved))
-        lines.append("run")
+        # Halt at each dump time to write every node's voltage, then go on
+        # A run from the cells' contents starts every other node at 0 V and settles before the first edge,
+        # since the transient operating point would not keep the contents. A restarted run takes every
+        # node's voltage as it is, with no operating point.
+        start = "tran %gn %gn%s%s" % (self.step, stop, " 0 %gn" % self.max_step if self.max_step else "",
+                                      " uic" if self.cells is not None or self.state else "")
+        for at, name in sorted(self.dumps):
+            lines += ["stop when time > %gn" % at, start, "wrnodev %s" % name, "delete all"]
+            start = "resume"
+        if self.dumps:
+            lines.append("resume")
+        else:
+            lines.append(start)
         lines += self.measures
         lines.append(".endc")
         lines.append(".end")
@@ -387,7 +454,8 @@ class Deck:
         with open(os.path.join(folder, ".spiceinit"), "w") as out:
             out.write("set ngbehavior=hs\nset num_threads=%d\n" % self.threads)
             # Find the operating point by a short transient: Newton's method alone fails on the idle
-            # port's floating bit lines and falls back to slow gmin stepping. Such an operating point
-            # sets no node, so a deck writes every word that it reads and clocks port 1 once.
-            out.write("optran 0 0 0 10p 2n 0\n")
+            # port's floating bit lines and falls back to slow gmin stepping. A restarted run holds
+            # every node, so it needs none.
+            if self.transient_op and not self.state and self.cells is None:
+                out.write("optran 0 0 0 10p 2n 0\n")
         return os.path.join(folder, "deck.sp")

@@ -3,97 +3,156 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
-import re
 import sys
+import threading
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import characterize as characterization  # noqa: E402
 from liberty import parse_liberty  # noqa: E402
 from spice import MACRO, corner_by_name  # noqa: E402
 
-DELAY_TOLERANCE = 0.05
-DELAY_FLOOR = 0.002
+# One-sided: a view may be pessimistic by up to 5% (20 ps on the constraints, whose figures sit near
+# zero), never optimistic by more than 2 ps
+PESSIMISM = 0.05
+CONSTRAINT_PESSIMISM = 0.020
 OPTIMISM = 0.002
-PESSIMISM = 0.020
 WINDOW = 0.030
+# Read points: one on the grid and two between its points that the generator never simulated, around
+# the layout's clk0 slews (0.03 to 0.08 ns) and dout0 loads (3 to 4 fF)
+POINTS = [(0.06, 0.004), (0.0333, 0.0023), (0.08, 0.0055)]
 
 
 def say(message):
     print("view-check: " + message, flush=True)
 
 
-def table_value(group, name, row, column):
-    """One entry of a Liberty table group, by row and column."""
-    rows = group.child(name).attr("values")
-    return float(rows[row].strip('" ').split(",")[column])
+def table_rows(group, name):
+    return [numbers(row) for row in group.child(name).attr("values")]
 
 
-def interpolated(group, name, first, second):
+def numbers(value):
+    text = ",".join(value) if isinstance(value, list) else value
+    return [float(v) for v in text.replace('"', "").split(",")]
+
+
+def interpolated(timing, table, slew, load):
     """A two-index table read between its points, as a timer reads it."""
-    rows = [[float(v) for v in row.strip('" ').split(",")] for row in group.child(name).attr("values")]
-    template = characterization
-    x, y = template.CLOCK_SLEWS, template.LOADS
-    i = max(j for j in range(len(x) - 1) if x[j] <= first)
-    k = max(j for j in range(len(y) - 1) if y[j] <= second)
-    u = (first - x[i]) / (x[i + 1] - x[i])
-    v = (second - y[k]) / (y[k + 1] - y[k])
+    group = timing.child(table)
+    slews, loads = timing.indices[group.name]
+    rows = [numbers(row) for row in group.attr("values")]
+    if not slews[0] <= slew <= slews[-1] or not loads[0] <= load <= loads[-1]:
+        raise SystemExit("view-check: point %g ns, %g pF lies outside the view's table" % (slew, load))
+    i = max(j for j in range(len(slews) - 1) if slews[j] <= slew)
+    k = max(j for j in range(len(loads) - 1) if loads[j] <= load)
+    u = (slew - slews[i]) / (slews[i + 1] - slews[i])
+    v = (load - loads[k]) / (loads[k + 1] - loads[k])
     return ((1 - u) * (1 - v) * rows[i][k] + u * (1 - v) * rows[i + 1][k]
             + (1 - u) * v * rows[i][k + 1] + u * v * rows[i + 1][k + 1])
 
 
 def read_view(path):
-    """t_fd and t_min at the middle of the read tables and din0's setup and hold, from the view."""
+    """The read arcs of dout0 and din0's setup and hold, from the view."""
     library = parse_liberty(open(path).read())
     cell = library.child("cell", MACRO)
-    point = (characterization.MID_SLEW, characterization.MID_LOAD)
-    figures = {}
+    indices = {template.name: (numbers(template.attr("index_1")), numbers(template.attr("index_2")))
+               for template in library.children("lu_table_template") if "index_2" in template.attrs}
+    view = {}
     for bus in cell.children("bus"):
         for holder in [bus] + bus.children("pin"):
             for timing in holder.children("timing"):
                 kind = timing.attrs.get("timing_type")
+                timing.indices = indices
                 if bus.name == "dout0" and kind == "falling_edge":
-                    figures["t_fd"] = interpolated(timing, "cell_rise", *point)
+                    view["access"] = timing
                 elif bus.name == "dout0" and kind == "rising_edge":
-                    figures["t_min"] = interpolated(timing, "cell_fall", *point)
+                    view["change"] = timing
                 elif bus.name == "din0" and kind in ("setup_rising", "hold_rising"):
                     check = kind.split("_")[0]
-                    figures[check + "_rise"] = table_value(timing, "rise_constraint", 0, 0)
-                    figures[check + "_fall"] = table_value(timing, "fall_constraint", 0, 0)
-    missing = {"t_fd", "t_min", "setup_rise", "setup_fall", "hold_rise", "hold_fall"} - set(figures)
+                    for edge in ("rise", "fall"):
+                        rows = table_rows(timing, edge + "_constraint")
+                        view["%s_%s" % (check, edge)] = rows[0][0]
+    missing = {"access", "change", "setup_rise", "setup_fall", "hold_rise", "hold_fall"} - set(view)
     if missing:
         raise SystemExit("view-check: %s lacks %s" % (path, ", ".join(sorted(missing))))
-    return figures
+    return view
 
 
-def check_corner(corner, view, out, timeout):
-    """Simulate the view's points again and compare; returns a list of (item, passed, text)."""
+class Simulations:
+    """Fresh simulations, kept in the output folder so that a second view can be judged on them."""
+
+    def __init__(self, out, reuse, timeout):
+        self.out, self.reuse, self.timeout = out, reuse, timeout
+        self.path = os.path.join(reuse or out, "simulations.json")
+        self.results = json.load(open(self.path)) if os.path.exists(self.path) else {}
+        self.lock = threading.Lock()
+
+    def keep(self, name, value):
+        with self.lock:
+            self.results[name] = value
+            if not self.reuse:
+                with open(self.path, "w") as out:
+                    json.dump(self.results, out, indent=1, sort_keys=True)
+
+    def read(self, corner, grade, slew, load):
+        name = "read_%s_%s_s%g_c%g" % (grade, corner.process, slew, load)
+        if name not in self.results:
+            if self.reuse:
+                raise SystemExit("view-check: %s was not simulated in %s" % (name, self.reuse))
+            deck = characterization.pair_deck(corner, grade, slew, load, settled=True)
+            folder = os.path.join(self.out, name)
+            figures, failed, seconds = characterization.run(folder, deck.write(folder), self.timeout)
+            value = characterization.pair_figures(deck, figures, failed, folder)
+            value["seconds"] = round(seconds)
+            self.keep(name, value)
+            say("%s simulated in %d s" % (name, seconds))
+        return self.results[name]
+
+    def constraint(self, corner, kind, view):
+        name = "%s_%s" % (kind, corner.process)
+        if name not in self.results:
+            if self.reuse:
+                raise SystemExit("view-check: %s was not simulated in %s" % (name, self.reuse))
+            sweep = characterization.Sweep(kind, corner, characterization.CONSTRAINT_SLEWS[0], tests=1)
+            sweep.judged = ["din0"]
+            for direction, edge in ((1, "rise"), (0, "fall")):
+                value = view["%s_%s" % (kind, edge)]
+                sweep.bounds[("din0", direction)] = [value - WINDOW, value + WINDOW]
+            folder = os.path.join(self.out, name)
+            figures, failed, seconds = characterization.run(folder, sweep.deck().write(folder), self.timeout)
+            sweep.judge(figures)
+            self.keep(name, {edge: sweep.bounds[("din0", direction)] for direction, edge in ((1, "rise"), (0, "fall"))})
+            say("%s simulated in %d s" % (name, seconds))
+        return self.results[name]
+
+
+def check_corner(corner, view, simulations):
+    """Each item: (name, passed, text)."""
     items = []
-    deck = characterization.read_deck(corner, characterization.MID_SLEW, characterization.MID_LOAD)
-    folder = os.path.join(out, "read_" + corner.process)
-    figures, failed, seconds = characterization.run(folder, deck.write(folder), timeout)
-    read = characterization.read_figures(corner, deck, figures, failed)
-    simulated_min = min(read["t_min_partner_fall"], read["t_min_same_fall"])
-    for name, viewed, simulated in (("t_fd", view["t_fd"], read["t_fd"]), ("t_min", view["t_min"], simulated_min)):
-        allowed = max(DELAY_TOLERANCE * abs(simulated), DELAY_FLOOR)
-        good = abs(viewed - simulated) <= allowed
-        items.append(("%s/%s" % (corner.name, name), good,
-                      "view %.4f ns, simulated %.4f ns, allowed %.4f ns" % (viewed, simulated, allowed)))
+    for grade in characterization.GRADES:
+        for slew, load in POINTS:
+            read = simulations.read(corner, grade, slew, load)
+            where = "%s/%s/s%g_c%g" % (corner.name, grade, slew, load)
+            simulated_min = min(read["t_min_partner_fall"], read["t_min_same_fall"])
+            # Access: never shorter than simulated, change after the rise never later
+            access = interpolated(view["access"], "cell_rise", slew, load)
+            change = interpolated(view["change"], "cell_fall", slew, load)
+            for name, viewed, simulated, sign in (("t_fd", access, read["t_fd"], 1), ("t_min", change, simulated_min, -1)):
+                margin = sign * (viewed - simulated)
+                good = -OPTIMISM <= margin <= PESSIMISM * simulated
+                items.append(("%s/%s" % (where, name), good, "view %.4f ns, simulated %.4f ns, %s by %.1f ps"
+                              % (viewed, simulated, "pessimistic" if margin >= 0 else "optimistic", abs(margin) * 1e3)))
     for kind in ("setup", "hold"):
-        sweep = characterization.Sweep(kind, corner, characterization.CONSTRAINT_SLEWS[0], tests=1)
-        sweep.judged = ["din0"]
-        directions = {1: view[kind + "_rise"], 0: view[kind + "_fall"]}
-        for direction, value in directions.items():
-            sweep.bounds[("din0", direction)] = [value - WINDOW, value + WINDOW]
-        folder = os.path.join(out, "%s_%s" % (kind, corner.process))
-        figures, failed, seconds = characterization.run(folder, sweep.deck().write(folder), timeout)
-        sweep.judge(figures)
-        for direction, value in directions.items():
-            boundary = sweep.bounds[("din0", direction)][1]
-            good = value - PESSIMISM <= boundary <= value + OPTIMISM
-            edge = "rise" if direction else "fall"
+        found = simulations.constraint(corner, kind, view)
+        for edge in ("rise", "fall"):
+            viewed = view["%s_%s" % (kind, edge)]
+            failing, passing = found[edge]
+            # The least passing offset bounds the macro's need; the view must not ask less
+            margin = viewed - passing
+            good = -OPTIMISM <= margin <= max(PESSIMISM * abs(passing), CONSTRAINT_PESSIMISM)
             items.append(("%s/din0_%s_%s" % (corner.name, kind, edge), good,
-                          "view %.4f ns, simulated %.4f ns" % (value, boundary)))
+                          "view %.4f ns, simulated between %.4f and %.4f ns" % (viewed, failing, passing)))
     return items
 
 
@@ -101,22 +160,32 @@ def main():
     parser = argparse.ArgumentParser(description="Check the SRAM views against fresh simulations")
     parser.add_argument("--views", default="build/stabilizer/views/lib")
     parser.add_argument("--out", default="build/sram/view_check")
+    parser.add_argument("--reuse", help="judge on the simulations kept in this folder, and run none")
     parser.add_argument("--corners", default="ss,tt,ff")
+    parser.add_argument("--jobs", type=int, default=12)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     corners = [corner_by_name(c) for c in args.corners.split(",")]
+    os.makedirs(args.out, exist_ok=True)
     views = {}
     for corner in corners:
         path = os.path.join(args.views, "%s_%s.lib" % (MACRO, corner.name))
         if not os.path.isfile(path):
             raise SystemExit("view-check: %s is missing" % path)
         views[corner.name] = read_view(path)
-        say("%s: view t_fd %.4f ns, t_min %.4f ns" % (corner.name, views[corner.name]["t_fd"], views[corner.name]["t_min"]))
-    items = []
-    with concurrent.futures.ThreadPoolExecutor(len(corners)) as pool:
-        futures = [pool.submit(check_corner, corner, views[corner.name], args.out, args.timeout) for corner in corners]
+    simulations = Simulations(args.out, args.reuse, args.timeout)
+
+    # Simulate every point first, side by side
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        futures = [pool.submit(simulations.read, corner, grade, slew, load)
+                   for corner in corners for grade in characterization.GRADES for slew, load in POINTS]
+        futures += [pool.submit(simulations.constraint, corner, kind, views[corner.name])
+                    for corner in corners for kind in ("setup", "hold")]
         for future in futures:
-            items += future.result()
+            future.result()
+    items = []
+    for corner in corners:
+        items += check_corner(corner, views[corner.name], simulations)
     for name, good, text in items:
         say("%s %s: %s" % ("pass" if good else "FAIL", name, text))
     failures = sum(1 for _, good, _ in items if not good)
