@@ -67,6 +67,12 @@ def narrowed(bounds, passes, fails, what):
     return [max(f for f in fails if f < upper), upper]
 
 
+def figures_in_log(text):
+    failed = set(m.lower() for m in re.findall(r"^Error: measure\s+(\w+)", text, re.M))
+    figures = {name.lower(): float(value) for name, value in re.findall(r"^(\w+)\s*=\s*([-+0-9.eE]+)", text, re.M)}
+    return figures, failed
+
+
 def log(message):
     print("characterize: " + message, flush=True)
 
@@ -300,8 +306,10 @@ def pair_measures(deck, reads=None, tails=True):
                 if tails or k != reads[-1]:
                     lines.append("meas tran minf%d_%d trig v(clk0) val=%g rise=1 td=%gn targ %s val=%g fall=1 td=%gn"
                                  % (k + 1, bit, half, after(next_rise - 0.5), pin, half, after(next_rise - 0.5)))
+                    # Start after the read's own rise, which can end after the next rise
+                    start = after(next_rise + EARLIEST_CHANGE[corner.process] / 2)
                     lines.append("meas tran slewf%d_%d trig %s val=%g fall=1 td=%gn targ %s val=%g fall=1 td=%gn"
-                                 % (k + 1, bit, pin, 0.9 * vdd, after(next_rise - 0.5), pin, 0.1 * vdd, after(next_rise - 0.5)))
+                                 % (k + 1, bit, pin, 0.9 * vdd, start, pin, 0.1 * vdd, start))
             else:
                 # A zero stays low while the data is valid
                 lines.append("meas tran zero%d_%d max %s from=%gn to=%gn" % (k, bit, pin, next_rise - 0.3, next_rise + 1.0))
@@ -390,18 +398,18 @@ def pair_figures(deck, figures, failed, folder):
             "t_fd_min": min(value("fd%d_%d" % (k, b)) for b in ones),
             "rise_slew": max(value("slew%d_%d" % (k, b)) for b in ones),
             "t_min": min(value("minf%d_%d" % (k + 1, b)) for b in ones),
-            "fall_slew": max([figures[n] * 1e9 for n in ("slewf%d_%d" % (k + 1, b) for b in ones) if n in figures],
-                             default=None),
+            # A bit that dips under 10% before its 90% crossing gives a negative figure, left out
+            "fall_slew": max([figures[n] * 1e9 for n in ("slewf%d_%d" % (k + 1, b) for b in ones)
+                              if n in figures and figures[n] > 0], default=None),
             "valid_window": window}
     first, partner = deck.reads
     result["t_fd"] = max(r["t_fd"] for r in result["reads"].values())
     result["t_min_partner_fall"] = result["reads"][str(first)]["t_min"]
     result["t_min_same_fall"] = result["reads"][str(partner)]["t_min"]
     result["rise_slew"] = max(r["rise_slew"] for r in result["reads"].values())
-    # The last change's fall may end after the deck at the heaviest loads; the first read's is whole
-    if result["reads"][str(first)]["fall_slew"] is None:
-        raise RuntimeError("pair deck: no fall slew after the first read")
-    result["fall_slew"] = max(r["fall_slew"] for r in result["reads"].values() if r["fall_slew"] is not None)
+    # The last change's fall may end after the deck at the heaviest loads
+    slews = [r["fall_slew"] for r in result["reads"].values() if r["fall_slew"] is not None]
+    result["fall_slew"] = max(slews) if slews else None
     for name in ("charge_high", "charge_low", "charge_period"):
         if name in figures:
             result[name.replace("charge", "read_energy") + "_pj"] = figures[name] * vdd * 1e12
@@ -790,7 +798,19 @@ def pulse_bound(results, phase, process):
     raise SystemExit("characterize: no %s pulse width at ss" % phase)
 
 
-def read_grid(results, process):
+def common_points(results):
+    """Points read at both grades, at any corner."""
+    found = []
+    for process in ("ss", "tt", "ff"):
+        for slew in PAIR_GRID_SLEWS:
+            for load in PAIR_GRID_LOADS:
+                pair = {grade: results.get("pair_%s_%s_s%g_c%g" % (grade, process, slew, load)) for grade in GRADES}
+                if all(pair.values()):
+                    found.append(pair)
+    return found
+
+
+def read_grid(results, process, worst_shift=None):
     """Each table entry at the worse of the two grades' waveforms, and, for every square of the grid,
     how far a read between its points is slower (t_fd) or earlier (t_min) than the table reads there."""
     def point(kind, grade, slew, load):
@@ -809,16 +829,21 @@ def read_grid(results, process):
 
     both = [pair_of(s, c) for s in PAIR_GRID_SLEWS for c in PAIR_GRID_LOADS]
     both = [p for p in both if all(p.values())]
+    # The corner's own common points, and every corner's, take the worst of both
+    if worst_shift is not None:
+        both = both + worst_shift
     shift = {}
     for grade in GRADES:
         other = [g for g in GRADES if g != grade][0]
-        if len(both) < 4:
+        if not both:
             shift[grade] = None
             continue
         shift[grade] = {"t_fd": max(p[grade]["t_fd"] - p[other]["t_fd"] for p in both),
                         "t_min": min(t_min(p[grade]) - t_min(p[other]) for p in both),
                         "rise_slew": max(p[grade]["rise_slew"] - p[other]["rise_slew"] for p in both),
-                        "fall_slew": max(p[grade]["fall_slew"] - p[other]["fall_slew"] for p in both)}
+                        "fall_slew": max([p[grade]["fall_slew"] - p[other]["fall_slew"] for p in both
+                                          if p[grade]["fall_slew"] is not None and p[other]["fall_slew"] is not None],
+                                         default=0.0)}
     stood_in = []
 
     def reads_at(slew, load):
@@ -835,7 +860,7 @@ def read_grid(results, process):
                           "t_min_partner_fall": t_min(other) + min(shift[grade]["t_min"], 0.0),
                           "t_min_same_fall": t_min(other) + min(shift[grade]["t_min"], 0.0),
                           "rise_slew": other["rise_slew"] + max(shift[grade]["rise_slew"], 0.0),
-                          "fall_slew": other["fall_slew"] + max(shift[grade]["fall_slew"], 0.0)})
+                          "fall_slew": None if other["fall_slew"] is None else other["fall_slew"] + max(shift[grade]["fall_slew"], 0.0)})
         return reads
 
     tables = {"t_fd": [], "t_min": [], "rise_slew": [], "fall_slew": []}
@@ -846,9 +871,20 @@ def read_grid(results, process):
             rows["t_fd"].append(max(r["t_fd"] for r in reads))
             rows["t_min"].append(min(t_min(r) for r in reads))
             rows["rise_slew"].append(max(r["rise_slew"] for r in reads))
-            rows["fall_slew"].append(max(r["fall_slew"] for r in reads))
+            rows["fall_slew"].append(max([r["fall_slew"] for r in reads if r["fall_slew"] is not None], default=None))
         for key in tables:
             tables[key].append(rows[key])
+    # A point whose every fall slew dipped under 10% first takes the largest of its load's column
+    # (or, with none in the column, of the next heavier load's)
+    for j in range(len(PAIR_GRID_LOADS)):
+        columns = [[row[i] for row in tables["fall_slew"] if row[i] is not None] for i in range(j, len(PAIR_GRID_LOADS))]
+        column = next((c for c in columns if c), None)
+        for row in tables["fall_slew"]:
+            if row[j] is None:
+                if not column:
+                    raise SystemExit("characterize: no fall slew at %s, %g pF" % (process, PAIR_GRID_LOADS[j]))
+                row[j] = max(column)
+                stood_in.append("the fall slew at %g pF" % PAIR_GRID_LOADS[j])
     excess = {"t_fd": {}, "t_min": {}}
     for i in range(len(PAIR_GRID_SLEWS) - 1):
         for j in range(len(PAIR_GRID_LOADS) - 1):
@@ -890,10 +926,14 @@ def bounded(tables, excess, t_fd_added, t_min_scale, t_fd_scale):
     return t_fd, t_min
 
 
-def outward(bracket):
+# The sweeps' resolution: the offset between neighbouring test points of one bit in the last deck
+SEARCH_RESOLUTION = {"addr0": 0.002, "din0": 0.002, "wmask0": 0.002, "csb0": 0.005, "web0": 0.005}
+
+
+def outward(bracket, group):
     """A bisection's passing end moved out by its resolution."""
     failing, passing = bracket
-    return round(passing + (passing - failing), 4)
+    return round(passing + max(passing - failing, SEARCH_RESOLUTION[group]), 4)
 
 
 def collect(results, measured_path, corrections):
@@ -903,7 +943,7 @@ def collect(results, measured_path, corrections):
     for corner_name in CORNER_NAMES:
         corner = corner_by_name(corner_name)
         process = corner.process
-        tables, excess, measured_squares, stood_in = read_grid(results, process)
+        tables, excess, measured_squares, stood_in = read_grid(results, process, common_points(results))
         correction = corrections.get(process, {})
         t_fd_scale = max(1.0, correction.get("t_fd_ratio", 1.0))
         t_min_scale = min(1.0, correction.get("t_min_ratio", 1.0))
@@ -924,7 +964,7 @@ def collect(results, measured_path, corrections):
             constraints[kind] = {}
             for group in PIN_GROUPS:
                 constraints[kind][group] = {
-                    edge: [[outward(results["%s_%s_t%g" % (kind, process, slew)]["bounds"]["%s_%d" % (group, direction)])
+                    edge: [[outward(results["%s_%s_t%g" % (kind, process, slew)]["bounds"]["%s_%d" % (group, direction)], group)
                             for slew in CONSTRAINT_SLEWS]] for edge, direction in (("rise", 1), ("fall", 0))}
 
         # Read energy per grade at the layout's point; the views take the higher
@@ -988,6 +1028,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--steps", default="read,energy,sweep")
     parser.add_argument("--grades", default=",".join(GRADES))
+    parser.add_argument("--points", help="only these read points, as slew:load,...")
+    parser.add_argument("--rejudge", action="store_true", help="judge the grid's decks again from their logs and stop")
     parser.add_argument("--netlists", help="write the judged netlists into this folder and stop")
     parser.add_argument("--measured", help="assemble the measurements file from the results and stop")
     parser.add_argument("--earlier", action="append", default=[],
@@ -1002,6 +1044,25 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     results_path = os.path.join(args.out, "results.json")
     results = json.load(open(results_path)) if os.path.exists(results_path) else {}
+    # Judge the grid's decks again from their logs, after a change of the judging rules
+    if args.rejudge:
+        for name in sorted(results):
+            found = re.match(r"(pair|between)_(\w+?)_(ss|tt|ff)_s([0-9.]+)_c([0-9.]+)$", name)
+            if not found:
+                continue
+            kind, grade, process, clock_slew, load = found.groups()
+            corner = corner_by_name(process)
+            deck = pair_deck(corner, grade, float(clock_slew), float(load), settled=True)
+            restart_at_quiet(deck, os.path.join(args.out, "prefix_%s_%s" % (grade, process), "initial.ic"))
+            folder = os.path.join(args.out, name)
+            figures, failed = figures_in_log(open(os.path.join(folder, "run.log")).read())
+            value = pair_figures(deck, figures, failed, folder)
+            value["seconds"] = results[name]["seconds"]
+            results[name] = value
+        with open(results_path, "w") as out:
+            json.dump(results, out, indent=1, sort_keys=True)
+        log("judged %s again" % results_path)
+        return
     if args.measured:
         merged = {}
         for path in args.earlier:
@@ -1092,6 +1153,9 @@ def main():
                     points += [("pair", s, c) for s in PAIR_GRID_SLEWS for c in PAIR_GRID_LOADS]
                 if "between" in steps:
                     points += [("between", s, c) for s, c in between_points()]
+                if args.points:
+                    wanted = [tuple(float(v) for v in p.split(":")) for p in args.points.split(",")]
+                    points = [p for p in points if (p[1], p[2]) in wanted]
                 if points:
                     futures.append(pool.submit(grid_of, corner, grade, points))
             if "trend" in steps and corner.process == "ss":

@@ -255,51 +255,44 @@ def main():
         compare(args.out, args.wire, args.corrections)
 
 
-def figures_in_order(results, process, kind):
-    """t_fd of both reads, t_min after each and one period's energy, from an unsplit run or two segments."""
-    if kind == "quiet":
-        run = results.get("quiet_%s" % process)
-        if run is None:
-            return None
-        reads = run["reads"]
-        return {"t_fd_read2": reads[str(FIRST_READ)]["t_fd"], "t_min_after_read2": reads[str(FIRST_READ)]["t_min"],
-                "t_fd_read3": reads[str(PARTNER_READ)]["t_fd"], "t_min_after_read3": reads[str(PARTNER_READ)]["t_min"],
-                "read_energy_period_pj": run["read_energy_period_pj"]}
-    first, second = results.get("%s_%s_a" % (kind, process)), results.get("%s_%s_b" % (kind, process))
-    if first is None or second is None:
-        return None
-    merged = dict(first)
-    merged.update({k: v for k, v in second.items() if k.startswith(("t_fd", "t_min"))})
-    return {key: merged[key] for key in ("t_fd_read2", "t_min_after_read2", "t_fd_read3", "t_min_after_read3",
-                                         "read_energy_period_pj")}
+ITEMS = {"a": ("t_fd_read2", "t_min_after_read2", "read_energy_period_pj"), "b": ("t_fd_read3", "t_min_after_read3")}
+LATER_IS_WORSE = {"t_fd_read2": True, "t_fd_read3": True, "t_min_after_read2": False, "t_min_after_read3": False,
+                  "read_energy_period_pj": True}
 
 
 def compare(folder, wire_path, corrections_path):
+    """Each segment of the whole netlist against the reduced netlist restarted at the same instants;
+    a figure worse on the whole netlist by more than the simulator's repeatability sets the ratio the
+    views carry."""
     results = json.load(open(os.path.join(folder, "results.json")))
     wire = json.load(open(wire_path))
     corrections = {"generator": "sram/whole.py compare", "corners": {}}
     for process in ("ss", "tt", "ff"):
-        reduced = figures_in_order(results, process, "quiet")
-        again = results.get("quiet_%s_again" % process)
-        whole = figures_in_order(results, process, "whole")
-        entry = {"far_bit_ns": wire_far_bit(wire, process)}
-        if reduced and again:
-            spread = max(abs(reduced["t_fd_read2"] - again["reads"][str(FIRST_READ)]["t_fd"]),
-                         abs(reduced["t_min_after_read2"] - again["reads"][str(FIRST_READ)]["t_min"]))
-            entry["repeatability_ns"] = spread
-        if reduced and whole:
-            tolerance = entry.get("repeatability_ns", 0.0)
-            fd = max(whole[k] / reduced[k] for k in ("t_fd_read2", "t_fd_read3")
-                     if whole[k] - reduced[k] > tolerance) if any(whole[k] - reduced[k] > tolerance
-                                                                for k in ("t_fd_read2", "t_fd_read3")) else 1.0
-            early = [whole[k] / reduced[k] for k in ("t_min_after_read2", "t_min_after_read3")
-                     if reduced[k] - whole[k] > tolerance]
-            entry.update(t_fd_ratio=fd, t_min_ratio=min(early) if early else 1.0,
-                         energy_ratio=max(1.0, whole["read_energy_period_pj"] / reduced["read_energy_period_pj"]),
-                         basis="whole netlist against reduced at %g ns, %g pF" % (PAIR_MID_SLEW, PAIR_MID_LOAD),
-                         reduced=reduced, whole=whole)
-        else:
-            entry["basis"] = "whole netlist not compared"
+        entry = {"far_bit_ns": wire_far_bit(wire, process), "compared": {}, "not_compared": []}
+        again, first = results.get("quiet_%s_again" % process), results.get("quiet_%s" % process)
+        if again and first:
+            entry["repeatability_ns"] = max(abs(again["t_fd"] - first["t_fd"]),
+                                            abs(again["t_min_partner_fall"] - first["t_min_partner_fall"]))
+        tolerance = entry.get("repeatability_ns", 0.0)
+        ratios = {"t_fd": [1.0], "t_min": [1.0], "energy": [1.0]}
+        for segment, items in ITEMS.items():
+            whole = results.get("whole_%s_%s" % (process, segment))
+            reduced = results.get("split_%s_%s" % (process, segment))
+            if not whole or not reduced:
+                entry["not_compared"] += list(items)
+                continue
+            for item in items:
+                difference = whole[item] - reduced[item]
+                worse = difference > tolerance if LATER_IS_WORSE[item] else -difference > tolerance
+                entry["compared"][item] = {"whole": whole[item], "reduced": reduced[item], "worse": worse}
+                if worse:
+                    kind = "energy" if "energy" in item else item[:5].rstrip("_")
+                    ratios["t_fd" if kind == "t_fd" else "t_min" if kind == "t_min" else "energy"].append(
+                        whole[item] / reduced[item])
+        entry.update(t_fd_ratio=max(ratios["t_fd"]), t_min_ratio=min(ratios["t_min"]),
+                     energy_ratio=max(ratios["energy"]),
+                     basis="whole netlist against reduced, restarted alike, %s compared" % len(entry["compared"])
+                     if entry["compared"] else "whole netlist not compared")
         corrections["corners"][process] = entry
         log("%s: %s" % (process, json.dumps(entry)))
     with open(corrections_path, "w") as out:
