@@ -1191,3 +1191,125 @@ reviewed asked for 40/60; the findings moved it to 38/62.
      - The records give the worst read and the miss families of each run
        on the 10 ns layouts.
      - runs/signoff_1_4.rst
+
+The SRAM views on a checked basis (release 1.5)
+-----------------------------------------------
+
+The reading of release 1.4 gave R-1 to R-5, and a reviewer given the
+requirements, the plan and the release 1.4 records gave U-1 to U-5 on the
+plan of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-1
+     - Every t_fd, t_min and energy came from a reduced netlist never
+       compared with the whole one, and the wire load was capacitance only.
+     - high
+     - The whole netlist runs in restarted segments from the reduced
+       netlist's state with every cell at its contents. At ss and ff the whole netlist's first segment (first
+       read's t_fd, partner's t_min, one period's energy) agrees with the
+       reduced netlist restarted alike within 1.4 ps and 0.02%; tt, the
+       second segment and setup and hold are not compared yet, so the row
+       stays open. The control nets' wire load (113, 94 and 61 fF) and the
+       far bit's wire delay (23 to 36 ps, bounded from the layout's
+       geometry and the kit's metal models) are in the views.
+     - runs/sram_characterization_1_5.rst; signoff/pending
+       ``sram_reduced_netlist``
+   * - R-2
+     - The 2 x 2 read table was 9 to 32 ps faster than a simulation between
+       its points, and the view check allowed 5% either way.
+     - medium
+     - A 4 x 4 grid around the layout's ``clk0`` slews (0.03 to 0.08 ns)
+       and ``dout0`` loads (3 to 4 fF); the measurements file raises t_fd
+       and lowers t_min by the most a read between points differs from
+       the table, rounds to 1 ps outward, and moves setup and hold out by
+       the sweep's resolution. ``sram/view_check.py`` is one-sided (2 ps
+       optimism, 5% pessimism) at a grid point and two points between, at
+       both grades' waveforms. The check's simulations did not finish in this release,
+       so ``sram_view_check`` stays open.
+     - ``make sram-view-check``; fault ``sram_view_optimistic``
+   * - R-3
+     - The ff low-phase search read wrong data and nothing explained it.
+     - medium
+     - The deck's judging instant is fixed (U-5), but the
+       searches were not run again in this release, so the cause is not
+       shown from waveforms and the views keep the ss low-phase bound at
+       ff. Open.
+     - runs/sram_characterization_1_5.rst
+   * - R-4
+     - The ``tool:`` rows of the macro's models check named a time-out that
+       the configuration could lengthen.
+     - medium
+     - Measured: the whole netlist reads 11.7 ns an hour at
+       one thread and no faster at eight, so the logic check needs about
+       360 hours a corner, far beyond any time-out multiplier. The check
+       was not run again with the threads set through the configuration
+       in this release; the rows give the measured rate.
+     - signoff/pending; runs/sram_characterization_1_5.rst
+   * - R-5
+     - Two port-1 gate mutants survived, and the better test was taken
+       back.
+     - medium
+     - The check is a module of its own (``tb/checks/sram_port1_check.sv``)
+       bound to the macro model and named in the macro's model list of the
+       sign-off configuration, so the bench, mutants and gate simulation
+       run it with the locked files unchanged. It ignores pulses until port
+       1 has been clocked alone once, which the reset does. Both mutants
+       (94 and 109) now fail the bench at both grades; the bench passes 16
+       of 16 and fails 0 of 12 with the gate's enable stuck at 1.
+     - sign-off ``mutants`` 2 of 2
+   * - U-1
+     - The whole-netlist read could not finish in one session.
+     - high
+     - Runs are split at quiet instants and restarted from every node's
+       voltage. Split check on the reduced netlist at ss: one restart
+       repeats t_fd within 1.4 ps, t_min within 0.6 ps and the energy
+       within 0.1%; a second restart misses 2 ps by 1.8 ps, so each whole
+       segment is compared with the reduced netlist restarted alike. The
+       simulator reads no faster at 8 threads than at 1 (about 1.1 cores
+       used), so segments run at one thread, 12.6 ns in 65 minutes.
+     - runs/sram_characterization_1_5.rst
+   * - U-2
+     - Initial conditions on the read words alone left 8,096 cells
+       unresolved on the whole netlist.
+     - high
+     - Both storage nodes of every whole cell start at the contents, and
+       every deck fails unless, at the first read, every storage node lies
+       within 10% of its rail and the supply within twice the settled
+       leakage (whole netlist at ss: 16,384 nodes, 13.4 uA against 62 uA).
+       The transient operating point ignores initial conditions, so the
+       decks start from 0 V with the contents held and settle first.
+     - the state check in every deck's result
+   * - U-3
+     - The views were measured at clock phases the block does not use.
+     - high
+     - Every read deck runs the grade's waveform at the read's worse end:
+       80 MHz 6.5 ns high and 6.0 ns low, 100 MHz 4.0 ns high and 6.0 ns
+       low, on the back-to-back pair. The grades differ by under 4 ps at the points run at
+       both; one set of views takes the worse at each point.
+     - runs/sram_characterization_1_5.rst; the grades' read items
+   * - U-4
+     - The closing rules were looser than the margins they protect.
+     - high
+     - One-sided throughout: the views take the whole netlist's figure
+       wherever it is worse than the reduced one beyond the simulator's
+       repeatability, and the view check allows 2 ps of optimism.
+       The re-timing of the release 1.4 layout on the
+       resulting views misses the 80 MHz setup target by 17 ps (+0.183 ns);
+       the one fix tried, the layout rebuilt for the views, failed to
+       route, so the miss is listed.
+     - runs/sram_characterization_1_5.rst; runs/signoff_1_5.rst
+   * - U-5
+     - The ff wrong reads pointed to the deck's judging instant.
+     - medium
+     - Wide-phase reads are judged at the end of their low phase and
+       narrow-phase reads just before the earliest change after the next
+       rise (release 1.4's least t_min less 0.1 ns). The searches were not run again in this release.
+     - runs/sram_characterization_1_5.rst

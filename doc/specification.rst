@@ -787,8 +787,9 @@ SRAM read timing
 
 The macro takes its address at the ``clk0`` rise, precharges in the high
 phase, and reads in the low phase: ``dout0`` settles t_fd after the fall and
-holds until t_min after the next rise. The measured figures
-(runs/sram_characterization_1_4.rst) are:
+holds until t_min after the next rise. The figures of the views, bounds
+over the grid of ``clk0`` slews and ``dout0`` loads at both grades'
+waveforms (runs/sram_characterization_1_5.rst), are:
 
 .. list-table::
    :header-rows: 1
@@ -798,42 +799,52 @@ holds until t_min after the next rise. The measured figures
      - t_min after the next rise
      - Minimum high phase
    * - ss_100C_1v60
-     - 6.35 to 6.56 ns
-     - 3.46 ns
+     - 6.44 to 6.66 ns
+     - 3.84 ns
      - 2.0 ns
    * - tt_025C_1v80
-     - 3.76 to 3.92 ns
-     - 1.81 ns
-     -
+     - 3.79 to 3.95 ns
+     - 1.94 ns
+     - 1.5 ns
    * - ff_n40C_1v95
      - 2.67 to 2.81 ns
-     - 1.29 ns
-     -
+     - 1.35 ns
+     - 1.0 ns
+
+t_fd includes the far bit's word-line and bit-line delay (36, 29 and 23 ps)
+and the control nets' wire load, which release 1.4's figures (6.35 to
+6.56 ns at ss) left out. At both grades the next rise comes before
+``dout0`` has settled at ss, and the read holds until the reset t_min
+later.
 
 The read therefore has the low phase less its uncertainty, not the period.
 The block needs a low phase of at least 6.0 ns at ``clk`` in either grade:
 at 80 MHz the clock runs at 50/50 and at 100 MHz at 38/62, each within 2
 points, and the constraints time the paths from a fall to a rise at the
 worse phase (6.25 ns less 0.25 ns, and 6.2 ns less 0.2 ns). Less 0.375 ns of
-uncertainty this leaves 5.6 ns in both grades, while t_fd alone takes 6.4 ns
+uncertainty this leaves 5.6 ns in both grades, while t_fd alone takes 6.5 ns
 at ss. The read-data flops take the difference from the hold window. They
 stand at the ``dout0`` pins, and their clock runs through three delay cells
 behind their gate (about 2.3 ns at ss and 0.9 ns at ff); with the macro
 clock's advance the read has about 2.6 ns more at ss. At ff the window is
-t_min (1.29 ns, less 5% derate) plus the flop's negative hold, less the
-50 ps of uncertainty, and the skew of about 1.2 ns stays inside it.
+t_min (1.35 ns, less 5% derate) plus the flop's negative hold, less the
+50 ps of uncertainty, and the skew of about 1.2 ns stays inside it. On the
+release 1.5 views the release 1.4 layout keeps +0.183 ns of read setup at
+ss, under the 80 MHz grade's +0.20 ns target, while the reads' hold at ff
+gained about 60 ps; the read-data clock delay has to move later by about
+20 ps at ss to meet both (runs/signoff_1_5.rst).
 
-A 38/62 clock shortens the precharge to 3.6 ns at the worse phase. A read
-after a 3.5 ns high phase settled 9 to 16 ps sooner at ss than after
-4.5 ns, and the same at tt, so the views' t_fd bounds both grades. The
+A 38/62 clock shortens the precharge to 3.6 to 4.0 ns. With the control
+nets loaded, a read after a 4.0 ns high phase settles up to 3.7 ps later
+than after 6.5 ns, and the views take the worse grade at every point. The
 macro's minimum high phase (2.0 ns at ss) leaves room below that.
 
 The paths that the read-data flops launch give up the skew. The layout is
 repaired to the 100 MHz period, whose bounds hold the 80 MHz ones, so those
 paths keep their slack at 80 MHz.
 
-The macro's measured energy at tt is 39.3 pJ a read, 42.6 pJ a write and
-8.3 pJ a deselected cycle that is clocked. The wrapper's gate clocks the
+The macro's measured energy at tt is 39.7 pJ a read at the 80 MHz
+waveform, 42.6 pJ a write and 8.3 pJ a deselected cycle that is clocked. The wrapper's gate clocks the
 macro only in cycles that access it. Sign-off takes these figures from the
 views; the IR-drop analysis keeps the 5 mW (6.25 mW) a macro that the
 specification sets.

@@ -58,3 +58,6 @@ read_attempt_1c,2026-12-26,ba7c415 with the flow uncommitted,global route (stopp
 read_attempt_2a,2026-12-26,ba7c415 with the flow uncommitted,global route (stopped),-0.506,-12.02,0.100,622,,,
 read_attempt_2b,2026-12-26,ba7c415 with the flow uncommitted,ECO round 3 (extraction refused 1671 shorts),-0.362,-19.05,0.065,543,0,,
 read_attempt_3,2026-12-26,ba7c415 with the flow uncommitted,ECO (10 rounds),-0.453,-5.33,0.077,362,0,,
+retime_1_5_80mhz,2026-12-26,a93a123 layout of fa1f3c7 with the release 1.5 SRAM views,sign-off timing only,0.183,0.00,0.075,,,,
+retime_1_5_100mhz,2026-12-26,a93a123 layout of fa1f3c7 with the release 1.5 SRAM views,sign-off timing only,0.183,0.00,0.075,,,,
+views_1_5_attempt_1,2026-12-26,a93a123 with provisional release 1.5 SRAM views,ECO (extraction refused 6922 faults),-1.992,-108.29,-0.224,,,,

@@ -1,0 +1,116 @@
+Re-timing of release 1.5
+========================
+
+Both grades were timed again on the release 1.4 layout (commit fa1f3c7's
+build, closed at 10 ns) with the SRAM views of release 1.5
+(runs/sram_characterization_1_5.rst). The views were written into the
+build by ``python3 sram/liberty.py --measured sram/measured.json --out
+build/stabilizer/views/lib`` and each grade ran ``signoff run --only
+timing`` with a folder of its own. No layout, hand-off view or whole
+sign-off was run on the new views in this release.
+
+Runs A and B: the release 1.4 layout on the release 1.5 views
+-------------------------------------------------------------
+
+Run A is ``signoff run signoff/stabilizer.toml --only timing --out
+build/signoff_retime80`` and run B the same for
+``signoff/stabilizer_100mhz.toml`` (``build/signoff_retime100``), both on
+the measurements file of this release's commit. Both are SIGNOFF PARTIAL
+with the eight timing groups passed (corners, parasitics, slack,
+electrical, constrained, clocks, sdc, exceptions).
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60       0.18282 ns, u_field2.u_macro/dout0[14] to u_field2.read_data[14]$_DFF_P_/D
+   hold/func/ff_n40C_1v95        0.074713 ns, u_input.g_entry[1].value[41]$_DFF_P_/Q to u_input.g_entry[3].value[41]$_DFF_P_/SCD
+   hold/func/tt_025C_1v80        0.16679 ns, the same scan-data path
+   pulse_width/func/ss_100C_1v60 0.6638 ns (80 MHz), 0.6138 ns (100 MHz), u_field6.u_macro/clk0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run S)
+     - 80 MHz, run A
+     - 100 MHz, run B
+   * - Setup at ss, worst path
+     - +0.297 ns, ``u_field2`` ``dout0[14]``
+     - +0.183 ns, the same read (target +0.20 ns: missed by 17 ps)
+     - +0.183 ns, the same read (release 1.4: +0.297 ns)
+   * - Hold at ff, worst path
+     - +0.075 ns, a scan-data pin in ``u_input``; the worst read +0.079 ns
+     - +0.075 ns, the same scan-data pin (target +0.07 ns: met); no read
+       among the worst
+     - the same
+   * - Hold at tt
+     - +0.100 ns
+     - +0.167 ns
+     - +0.167 ns
+   * - Pulse width at the SRAM clocks, nominal waveform
+     - +0.664 / +0.651 ns (ss / ff)
+     - +0.664 / +0.651 ns
+     - +0.614 / +0.601 ns
+   * - Pulse width at the worse phase (D5), by hand
+     - +0.414 / +0.401 ns at 80 MHz
+     - +0.414 / +0.401 ns (the 0.25 ns of the 2% allowance taken off)
+     - +0.414 / +0.401 ns (0.20 ns taken off)
+
+The read-data flops' window is one budget: setup at ss lost 114 ps, since
+t_fd at ss grew by 107 ps (the control nets' wire load 83 ps, the far bit's
+wire delay 36 ps, the tighter simulator tolerance -30 ps, the grade's
+waveform the rest), while t_min at ff moved 60 to 70 ps later, so hold at ff
+of the reads gained about that much and is no longer among the worst. The
+hold window therefore has room for a later read-data clock: at the delay
+cells' ss-to-ff ratio of about 2.6, the 17 ps that setup misses cost about
+7 ps of that hold.
+
+The 80 MHz target is missed, and the 100 MHz grade keeps 114 ps less than
+release 1.4. The sign-off's own slack items (at least 0) pass at both
+grades, so the miss is the project's target, listed in signoff/pending
+(``setup_80mhz_target``).
+
+Attempt 1: the layout rebuilt for the new views
+-----------------------------------------------
+
+The first fix in the specification's order is the read-data clock delay re-sized
+against both bounds, which the flow's read-buffer step does from the
+views. A clean checkout of commit a93a123 with provisional views of this
+release (the grid as it stood at 20:30: every corner's 80 MHz grid
+nearly complete, the missing points taken from their nearest neighbours,
+and no reads between the points yet) was built through the flow with
+``THREADS=8``. It is judged at the clock stage and the global route,
+against the release 1.4 build's same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage figure
+     - Release 1.4 build
+     - Attempt 1
+   * - Setup WNS at ss after the clock tree
+     - +0.317 ns
+     - -1.425 ns (``u_window.prev_row`` to ``u_blend``, three 1 ns wire
+       buffers in the path)
+   * - Setup WNS at ss after the global route
+     - +0.148 ns
+     - -1.992 ns, TNS -108.3 ns
+   * - Detailed route, then the ECO's extraction
+     - clean
+     - 6,922 faults of nets touching others; the extraction kept no
+       parasitics (RCX-0577) and the ECO stage stopped
+
+The placement moved the window's row registers away from the blend, which
+the release 1.4 build did not do; the cause was not found in this release.
+The attempt is recorded as failed. No reviewer saw it, since no layout of
+it is to be signed off.
+
+What was not run
+----------------
+
+* The whole sign-off of either grade, the release bars, ``make signoff``
+  from a clean checkout and ``make handoff`` on the new views: the layout
+  that the new views call for does not exist yet.
+* The power analysis on the new views (the views' read energy per cycle at
+  80 MHz: 28.3 pJ at ss, 39.7 at tt, 48.4 at ff, against 30.4, 39.3 and
+  47.7 in release 1.4) and the IR drop, which keeps the specification's
+  5 mW (6.25 mW at 100 MHz) a macro and does not depend on the views.

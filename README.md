@@ -10,34 +10,49 @@ the upsampler while writing it back as the next field's reference. The
 block is one flat hard macro on sky130hd at 80 MHz or 100 MHz, with ten SAD engines
 and ten 256x32 SRAMs (eight for the field, two for the strip of old rows).
 
-This is release 1.4 of the block, for chip integration with the
-views in `views/` and the notes in `doc/integration.rst`. One RTL, one
-layout and one GDS serve two speed grades of the same die: **80 MHz**, the
-product's, and **100 MHz**, each with its own functional constraints and
-timing views. Release 1.4 times every path at the ten SRAM macros on views
-that the project measured with ngspice on the kit's netlist at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-(`runs/sram_characterization_1_4.rst`), in place of the kit's single
-typical estimate, and rebuilds the layout for them.
+**Status of release 1.5: the 80 MHz grade misses its setup target.** On
+the SRAM views of release 1.5 the release 1.4 layout times at +0.183 ns of
+setup at ss in both grades (an SRAM read of `u_field2`), 17 ps under the
+80 MHz grade's +0.20 ns target; hold at ff stays at +0.075 ns (target
++0.07 ns). The sign-off's own slack items pass at both grades, but neither
+grade has been through the whole sign-off on the new views, and the one fix
+tried (the layout rebuilt for them) did not route (`runs/signoff_1_5.rst`,
+runs A and B and attempt 1; `signoff/pending`, `setup_80mhz_target`).
 
-**Both grades are signed off on the measured views: SIGNOFF PASS** (run S,
-commit b1db4ac, `runs/signoff_1_4.rst`), on one layout closed at the
-100 MHz period. The SRAMs read in the low phase of `clk`, and the measured
-read takes 6.4 ns at ss after the fall, so the 100 MHz grade runs `clk` at
-a **38/62 duty cycle** (80 MHz at 50/50), which gives the reads 6.0 ns of
-low phase at the worse phase in both grades (`doc/integration.rst`,
-*Clocks*). Setup is +0.297 ns at ss and hold +0.075 ns at ff in both
-grades, meeting the requirements' +0.20 and +0.07 ns; the 100 MHz setup is
-17 ps under release 1.3's +0.314 ns, since its worst path is now an SRAM
-read. Both configurations pass the release bars (`--release`: runs T and
-U, all eight planted faults caught at 80 MHz), and the project's own checks
-pass 6 of 6.
+Release 1.5 measures the 256 x 32 SRAM macro again: at each grade's clock
+waveform, on back-to-back reads from every cell's contents, with the
+control nets' wire load and the word and bit lines' resistance, on a 4 x 4
+read grid with reads between its points, and against the whole netlist in
+restarted runs (`runs/sram_characterization_1_5.rst`). The views in
+`sram/measured.json` are bounds: the read takes 6.44 to 6.66 ns after the
+`clk0` fall at ss (release 1.4: 6.35 to 6.56 ns), and `dout0` changes no
+sooner than 3.84 ns after the next rise at ss and 1.35 ns at ff.
+
+Release 1.4, signed off at both grades on its own measured views, builds
+from commit fa1f3c7. One RTL, one layout and one GDS serve two speed grades
+of the same die: **80 MHz**, the product's, and **100 MHz** at a 38/62
+clock, each with its own functional constraints and timing views, for chip
+integration with the views in `views/` and the notes in
+`doc/integration.rst`.
 
 ![Routed layout of the stabilizer](doc/images/stabilizer.png)
 
-(Picture: the layout of commit 72b9951, closed at 10 ns.)
+(Picture: the layout of commit 72b9951, closed at 10 ns, release 1.4's.)
 
-## Targets and results
+## Release 1.5 on the release 1.4 layout
+
+Runs A and B of `runs/signoff_1_5.rst` (`signoff run --only timing`, each
+grade in a folder of its own), on the views of this release's measurements
+file and the layout of release 1.4.
+
+| Target | 80 MHz grade | 100 MHz grade |
+|---|---|---|
+| Setup at ss | **+0.183 ns** (target at least +0.20: **missed** by 17 ps), the `u_field2` read | +0.183 ns (release 1.4 +0.297) |
+| Hold at ff, at tt | +0.075 ns (target +0.07: met), a scan-data pin; +0.167 ns at tt | the same |
+| Pulse width at the SRAM clocks, nominal / worse phase | +0.664 / +0.414 ns at ss | +0.614 / +0.414 ns at ss |
+| Whole sign-off, release bars, power, IR drop | not run on the new views | not run |
+
+## Targets and results of release 1.4
 
 Figures from `make signoff SIGNOFF_ARGS=--record THREADS=8` on commit
 b1db4ac (run S of `runs/signoff_1_4.rst`, `runs/signoff.csv`); run K's
@@ -62,39 +77,82 @@ release 1.3's (on the kit's typical SRAM view) in brackets.
 Shared by both grades: the 3:2 die of 2,127.48 x 1,418.32 um with ten
 macros at their places, all 163 signal pins at release 1.1's shapes,
 signals on met1 to met4, DRC and LVS clean, coverage 100% of lines and
-99.3% of branches, mutants 100% and control draw 90% (two port-1 gate
-mutants survive, see Open).
+99.3% of branches, mutants 100% and control draw 90% (since release 1.5
+the two port-1 gate mutants that survived are caught by the port-1 clock
+check in `tb/checks/`).
 
 ## SRAM measurements
 
-The kit's netlist of the 256 x 32 macro was simulated with ngspice at the
-three corners, with the layout's wire load (extracted with Magic) added
-(`runs/sram_characterization_1_4.rst`); `sram/measured.json` holds the
-results and `sram/liberty.py` writes the three views into the build.
+The kit's netlist of the 256 x 32 macro is simulated with ngspice at the
+three corners (`runs/sram_characterization_1_5.rst`); `sram/measured.json`
+holds the bounds and `sram/liberty.py` writes the three views into the
+build. Figures of release 1.5, at the layout's point (0.06 ns `clk0` slew,
+4 fF), with release 1.4's in brackets.
 
 | Figure | ss_100C_1v60 | tt_025C_1v80 | ff_n40C_1v95 | Kit's view |
 |---|---|---|---|---|
-| `clk0` fall to `dout0` | 6.35 to 6.56 ns | 3.76 to 3.92 ns | 2.67 to 2.81 ns | 0.34 to 0.48 ns |
-| `dout0` change after the next rise (least) | 3.46 ns | 1.81 ns | 1.29 ns | none |
-| `din0` setup, hold at the rise | -0.36, +0.31 ns | -0.26, +0.21 ns | -0.20, +0.15 ns | 0.103 ns |
-| Minimum high, low phase | 2.0, 5.56 ns | 1.5, 3.3 ns | 2.0, 5.56 ns (the ss bounds) | |
-| Read, write energy (pJ a cycle) | 30.4, 32.7 | 39.3, 42.6 | 47.7, 53.2 | 19.2 |
-| Leakage | 0.050 mW | 0.109 mW | 0.528 mW | |
+| `clk0` fall to `dout0`, whole grid | 6.44 to 6.66 ns [6.35 to 6.56] | 3.79 to 3.95 ns [3.76 to 3.92] | 2.67 to 2.81 ns [2.67 to 2.81] | 0.34 to 0.48 ns |
+| `dout0` change after the next rise (least) | 3.84 ns [3.46] | 1.94 ns [1.81] | 1.35 ns [1.29] | none |
+| Whole netlist against reduced (first read, partner's t_min, energy) | within 1.4 ps, 0.02% | not compared | within 0.01 ps, 0.003% | |
+| Far bit's wire delay added to t_fd | 36 ps | 29 ps | 23 ps | |
+| Read energy, 80 MHz waveform (pJ a cycle) | 28.3 [30.4] | 39.7 [39.3] | 48.4 [47.7] | 19.2 |
 
-`make sram-view-check` compares each view with a fresh simulation at one
-point a corner: 17 of 18 items pass; the tt hold of `din0` falling is 2.7 ps
-above the view, against 2 ps allowed (`runs/sram_models_1_4.rst`). The
-planted fault that shortens the ss access by 30% fails it. The sign-off's
+The one-sided view check (`make sram-view-check`) was started on these
+views but had not finished when this release was recorded. The sign-off's
 own SRAM model checks cannot finish on this netlist (below).
 
 ## Status
 
-Release 1.3 is commit d838a12, signed off at both grades on the kit's SRAM
-view (`runs/release_1_3.rst`). Release 1.4 builds from commit fa1f3c7:
-both grades pass the whole sign-off (run S) and the release bars (runs T
-and U) on the measured SRAM views, and `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of that commit rebuilt the same layout and views and
-passed both grades with the own checks 6 of 6 (run V).
+Release 1.4 builds from commit fa1f3c7: both grades pass the whole
+sign-off (run S) and the release bars (runs T and U) on release 1.4's
+measured SRAM views, and `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of that commit rebuilt the same layout and views and passed both
+grades with the own checks 6 of 6 (run V). The main branch now carries
+release 1.5's SRAM views, on which no layout has been signed off: a clean
+checkout's `make signoff` rebuilds the layout for them.
+
+Closed in release 1.5 so far:
+
+- The SRAM read decks at each grade's waveform (80 MHz 6.5 ns high and
+  6.0 ns low, 100 MHz 4.0 and 6.0 ns) on the back-to-back pair, from every
+  cell's contents, each failing unless every storage node is on its rail
+  and the supply within twice the settled leakage at the first read.
+- Runs restarted from every node's voltage at quiet instants, shown on the
+  reduced netlist to repeat one unsplit run within 1.4 ps; the simulator's
+  tolerance tightened to 1e-4, since the default moved t_fd by 30 to 59 ps.
+- The whole netlist compared with the reduced one at ss and ff on the first
+  read, the partner's t_min and the energy (within 1.4 ps and 0.02%).
+- The control nets' wire load and the word and bit lines' resistance from
+  the macro's layout; a 4 x 4 read grid with reads between its points, and
+  views written as bounds; the view check made one-sided, with a planted
+  fault of a 10 ps optimistic view.
+- The port-1 clock check in a file of its own, bound to the SRAM model
+  through the sign-off configuration: both port-1 gate mutants now fail the
+  bench (sign-off `mutants` 2 of 2 at both grades).
+- Review findings R-1 to R-5 and U-1 to U-5 (`doc/design_review.rst`).
+
+Open in release 1.5:
+
+- **The 80 MHz setup target** (+0.183 ns against +0.20 ns at ss) on the
+  release 1.4 layout; the layout rebuilt for the new views missed setup by
+  1.99 ns at the global route and did not route (attempt 1). Neither grade
+  has been through the whole sign-off, the release bars, `make signoff`
+  from a clean checkout or `make handoff` on the new views, and the power
+  at 80 and 100 MHz on them was not analysed.
+- The view check's simulations did not finish (`sram_view_check`), so the
+  views' one-sided check and its planted fault have not run.
+- The whole-netlist comparison lacks tt, the second segment (the same-
+  column t_min), setup and hold and the simulator's repeatability
+  (`sram_reduced_netlist`); the comparison ran without the control-net load.
+- The low-phase searches with the new judging instant were not run, so the
+  ff low phase keeps the ss bound and the cause of release 1.4's wrong ff
+  reads is not shown.
+- The 100 MHz grade was simulated at 10 of the 48 grid points and stands
+  in from the 80 MHz figures elsewhere; the 3.6 ns high phase was not
+  simulated.
+- The whole-netlist profile was not taken alone at 1, 4 and 8 threads.
+- The sign-off's `sram_256x32` logic and arc checks stay `tool:` rows with
+  the measured rate (about 360 hours a corner for the logic check).
 
 Closed in release 1.4:
 
@@ -132,29 +190,21 @@ Closed in release 1.4:
   D1 to D8, each with its fix or the reason for none
   (`doc/design_review.rst`; L5 stays open).
 
-Open (with a row in `signoff/pending` where the sign-off judges it):
+Open after release 1.4 (with a row in `signoff/pending` where the
+sign-off judges it):
 
-- The sign-off's `sram_256x32` logic and arc checks cannot finish on the
-  macro's 144,000-device netlist (`tool:` rows; run again alone on
-  2026-12-26, each stopped at its 30-minute time-out at every corner);
-  `sram/view_check.py` stands in at one point a corner, and fails one tt
-  hold item by 0.7 ps. The reduced netlist that the characterization uses
-  was never compared with the whole one, since no whole-netlist read
-  finished.
 - The pulse-width items are timed at each grade's nominal waveform; at the
   worse phase the margin is 0.20 ns (100 MHz) or 0.25 ns (80 MHz) less
   (review finding D5).
 - Hold at ff meets its +0.07 ns target by 4.7 ps.
 - Global-route overflow of 784 tracks (126 in release 1.3); the detailed
   route is clean.
-- Two mutants of the port-1 gate's enable survive the bench (port 1
-  clocked every cycle changes no data); a check in the SRAM model caught
-  them but the model is a locked file, so it was taken back.
 - Carried from release 1.3: register spread, cell area against release
   1.1's aim (561,711 um2 in run S), the views' inner-pin exceptions, DRC
   density rules.
 
-Release 1.3 builds from commit d838a12 (`runs/release_1_3.rst`), release
+Release 1.4 builds from commit fa1f3c7, release 1.3 from commit d838a12
+(`runs/release_1_3.rst`), release
 1.2 from commit 7239904 (`runs/release_1_2.rst`), release
 1.1 from commit cff2fe8 (`runs/release_1_1.rst`) and release 1.0 from
 commit ebd487f (`runs/release_1_0.rst`).
@@ -181,9 +231,11 @@ rounds and the final stage.
 endpoints by stage family, `make clock-stages` measures the clock after
 every layout stage, `make clock-nets` lists the clock nets by kind and
 slew, and `make crossing-count` counts the nets across the band by source.
-`make sram-wire-load`, `make sram-characterize` (about 90 minutes on 12
-cores) and `make sram-view-check` rebuild the SRAM measurements and check
-the views against fresh simulations.
+`make sram-wire-load`, `make sram-characterize` (about 5 hours with eight
+decks side by side, each taking 5.2 GB), `make sram-whole` (the whole
+netlist in restarted runs of about an hour each) and `make sram-view-check`
+rebuild the SRAM measurements and check the views against fresh
+simulations.
 
 The project needs the `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
