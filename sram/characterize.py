@@ -77,27 +77,32 @@ def log(message):
     print("characterize: " + message, flush=True)
 
 
-def run(folder, deck_path, timeout):
-    """Run one deck and return its printed figures, the measures that failed and its run time."""
+def run(folder, deck_path, timeout, monitor=False):
+    """Run one deck and return its printed figures, the measures that failed and its run time, and,
+    under the resource monitor, its peak memory in GB."""
+    command = ["ngspice", "-b", os.path.basename(deck_path)]
+    if monitor:
+        command = ["/usr/bin/time", "-v"] + command
     start = time.time()
     try:
-        result = subprocess.run(["ngspice", "-b", os.path.basename(deck_path)], cwd=folder,
-                                capture_output=True, text=True, timeout=timeout)
+        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         raise RuntimeError("%s: over %d s" % (folder, timeout))
     seconds = time.time() - start
     text = result.stdout + result.stderr
     with open(os.path.join(folder, "run.log"), "w") as out:
         out.write(text)
-    failed = set(m.lower() for m in re.findall(r"^Error: measure\s+(\w+)", text, re.M))
     errors = [line for line in text.split("\n")
               if re.search(r"\berror\b|aborted|Timestep too small", line, re.I) and not line.startswith("Error: measure")]
     if result.returncode != 0 or errors:
         raise RuntimeError("%s: ngspice failed (exit %d): %s" % (folder, result.returncode, " | ".join(errors[:3])))
-    figures = {}
-    for name, value in re.findall(r"^(\w+)\s*=\s*([-+0-9.eE]+)", text, re.M):
-        figures[name.lower()] = float(value)
-    return figures, failed, seconds
+    figures, failed = figures_in_log(text)
+    if not monitor:
+        return figures, failed, seconds
+    peak = re.search(r"Maximum resident set size \(kbytes\): (\d+)", text)
+    if not peak:
+        raise RuntimeError("%s: no peak memory in the monitor's report" % folder)
+    return figures, failed, seconds, int(peak.group(1)) / 1024.0 ** 2
 
 
 def memory_with(words):

@@ -5,13 +5,11 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
-import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from characterize import (FIRST, PAIR_MID_LOAD, PAIR_TAIL, PAIR_MID_SLEW, check_state, pair_deck,  # noqa: E402
-                          pair_figures, pair_measures, quiet_instant, read_state, log)
+                          pair_figures, pair_measures, quiet_instant, read_state, log, run)
 from spice import corner_by_name  # noqa: E402
 
 GRADE = "80mhz"
@@ -27,27 +25,7 @@ def simulate(folder, deck, timeout):
         deck.options = OPTIONS[0]
     # Both netlists of the comparison without the control nets' wire load, as its first runs had it
     deck.control_load = False
-    path = deck.write(folder)
-    start = time.time()
-    try:
-        result = subprocess.run(["/usr/bin/time", "-v", "ngspice", "-b", os.path.basename(path)], cwd=folder,
-                                capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        raise RuntimeError("%s: over %d s" % (folder, timeout))
-    seconds = time.time() - start
-    text = result.stdout + result.stderr
-    with open(os.path.join(folder, "run.log"), "w") as out:
-        out.write(text)
-    peak = re.search(r"Maximum resident set size \(kbytes\): (\d+)", text)
-    if not peak:
-        raise RuntimeError("%s: no peak memory in the monitor's report" % folder)
-    failed = set(m.lower() for m in re.findall(r"^Error: measure\s+(\w+)", text, re.M))
-    errors = [line for line in text.split("\n")
-              if re.search(r"\berror\b|aborted|Timestep too small", line, re.I) and not line.startswith("Error: measure")]
-    if result.returncode != 0 or errors:
-        raise RuntimeError("%s: ngspice failed (exit %d): %s" % (folder, result.returncode, " | ".join(errors[:3])))
-    figures = {name.lower(): float(value) for name, value in re.findall(r"^(\w+)\s*=\s*([-+0-9.eE]+)", text, re.M)}
-    return figures, failed, seconds, int(peak.group(1)) / 1024.0 ** 2
+    return run(folder, deck.write(folder), timeout, monitor=True)
 
 
 def merged_state(reduced_state, deck, path):

@@ -119,7 +119,8 @@ def number(text):
     return float(match.group(1)) * scale.get(match.group(2), 1.0)
 
 
-def read_spice(path):
+def joined_lines(path):
+    """A SPICE file's lines with continuations joined."""
     lines = []
     for line in open(path):
         line = line.rstrip("\n")
@@ -127,6 +128,11 @@ def read_spice(path):
             lines[-1] += " " + line[1:]
         else:
             lines.append(line)
+    return lines
+
+
+def read_spice(path):
+    lines = joined_lines(path)
     ground = {}
     coupling = {}
     devices = []
@@ -161,13 +167,7 @@ def read_aliases(path):
 def read_subckts(path):
     subckts = {}
     current = None
-    lines = []
-    for line in open(path):
-        line = line.rstrip("\n")
-        if line.startswith("+") and lines:
-            lines[-1] += " " + line[1:]
-        else:
-            lines.append(line)
+    lines = joined_lines(path)
     for line in lines:
         fields = line.split()
         if not fields or fields[0].startswith("*"):
