@@ -789,7 +789,7 @@ The macro takes its address at the ``clk0`` rise, precharges in the high
 phase, and reads in the low phase: ``dout0`` settles t_fd after the fall and
 holds until t_min after the next rise. The figures of the views, bounds
 over the grid of ``clk0`` slews and ``dout0`` loads at both grades'
-waveforms (runs/sram_characterization_1_5.rst), are:
+waveforms (runs/sram_characterization_1_5.rst, ``sram/measured_1_5.json``), are:
 
 .. list-table::
    :header-rows: 1

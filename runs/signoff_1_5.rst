@@ -4,7 +4,7 @@ Re-timing of release 1.5
 Both grades were timed again on the release 1.4 layout (commit fa1f3c7's
 build, closed at 10 ns) with the SRAM views of release 1.5
 (runs/sram_characterization_1_5.rst). The views were written into the
-build by ``python3 sram/liberty.py --measured sram/measured.json --out
+build by ``python3 sram/liberty.py --measured sram/measured_1_5.json --out
 build/stabilizer/views/lib`` and each grade ran ``signoff run --only
 timing`` with a folder of its own. No layout, hand-off view or whole
 sign-off was run on the new views in this release.
@@ -103,6 +103,15 @@ The placement moved the window's row registers away from the blend, which
 the release 1.4 build did not do; the cause was not found in this release.
 The attempt is recorded as failed. No reviewer saw it, since no layout of
 it is to be signed off.
+
+A clean checkout with ``sram/measured.json`` holding these views also fails
+the test command: after placement the equivalence step's merge of clock-gate
+copies stops, since one copy's enable now comes from a net that the
+placement's repair rebuilt
+(``u_array.g_engine[3].u_engine.u_select_gate.u_cell_split2``, ``GATE``
+from ``_3894_`` against its gate's ``net7869``). The views are therefore
+committed as ``sram/measured_1_5.json``, and the flow keeps release 1.4's
+``sram/measured.json`` until a layout closes on the new ones.
 
 What was not run
 ----------------

@@ -6,11 +6,15 @@ corners, at the clock waveforms the two grades give it, on a netlist that now
 carries the control nets' wire load and a bound for the word-line and
 bit-line resistance, and compares the reduced netlist with the whole one.
 The decks and drivers are ``sram/characterize.py`` (read grid, bounds and
-the measurements file), ``sram/whole.py`` (restarted runs, the whole netlist
+the measurements file ``sram/measured_1_5.json``), ``sram/whole.py`` (restarted runs, the whole netlist
 and its comparison) and ``sram/view_check.py`` (the views' one-sided check).
 Every figure below comes from runs of 2026-12-26 on commits a93a123 and its
 successors, named in each table; the run folders are under ``build/sram``.
-The committed ``sram/measured.json`` was assembled by the script's
+The layout flow still reads release 1.4's ``sram/measured.json``: a
+placement on the new views stopped the equivalence step's merge of clock-gate
+copies (runs/signoff_1_5.rst), so the flow moves to them with the layout
+that closes on them.
+The committed ``sram/measured_1_5.json`` was assembled by the script's
 ``--measured`` step from the result files of these runs and of release
 1.4's (``--earlier``), not by one ``make sram-characterize`` run, which runs
 every step in one folder. Release 1.4's record (runs/sram_characterization_1_4.rst) keeps the figures

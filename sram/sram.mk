@@ -12,13 +12,13 @@ sram-wire-load:
 	$(call logged,python3 sram/wire_load.py $(SRAM_BUILD)/wire_load --summary sram/wire_load.json,sram_wire_load)
 	$(call logged,python3 sram/wire_resistance.py $(SRAM_BUILD)/wire_resistance --out sram/wire_resistance.json,sram_wire_resistance)
 
-# Characterize the macro at the three corners and write sram/measured.json: constraint sweeps, pulse
+# Characterize the macro at the three corners and write sram/measured_1_5.json: constraint sweeps, pulse
 # widths, energy, leakage and port 1 as in release 1.4, and the back-to-back reads at both grades'
 # waveforms over the read grid and between its points (about 5 hours on 12 cores)
 sram-characterize:
 	$(call logged,python3 sram/characterize.py --out $(SRAM_BUILD)/char --jobs $(SRAM_JOBS) --corners $(SRAM_CORNERS) \
 	    --steps pair$(comma)between$(comma)trend$(comma)sweep$(comma)pulse$(comma)energy$(comma)leak$(comma)mid$(comma)port1,sram_characterize)
-	python3 sram/characterize.py --out $(SRAM_BUILD)/char --measured sram/measured.json --corrections sram/corrections.json
+	python3 sram/characterize.py --out $(SRAM_BUILD)/char --measured sram/measured_1_5.json --corrections sram/corrections.json
 
 # The whole netlist against the reduced one, in restarted runs of up to about four hours (two a
 # corner, after a reduced run that gives their start); writes sram/corrections.json

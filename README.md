@@ -24,7 +24,7 @@ waveform, on back-to-back reads from every cell's contents, with the
 control nets' wire load and the word and bit lines' resistance, on a 4 x 4
 read grid with reads between its points, and against the whole netlist in
 restarted runs (`runs/sram_characterization_1_5.rst`). The views in
-`sram/measured.json` are bounds: the read takes 6.44 to 6.66 ns after the
+`sram/measured_1_5.json` are bounds: the read takes 6.44 to 6.66 ns after the
 `clk0` fall at ss (release 1.4: 6.35 to 6.56 ns), and `dout0` changes no
 sooner than 3.84 ns after the next rise at ss and 1.35 ns at ff.
 
@@ -84,7 +84,7 @@ check in `tb/checks/`).
 ## SRAM measurements
 
 The kit's netlist of the 256 x 32 macro is simulated with ngspice at the
-three corners (`runs/sram_characterization_1_5.rst`); `sram/measured.json`
+three corners (`runs/sram_characterization_1_5.rst`); `sram/measured_1_5.json`
 holds the bounds and `sram/liberty.py` writes the three views into the
 build. Figures of release 1.5, at the layout's point (0.06 ns `clk0` slew,
 4 fF), with release 1.4's in brackets.
@@ -107,9 +107,11 @@ Release 1.4 builds from commit fa1f3c7: both grades pass the whole
 sign-off (run S) and the release bars (runs T and U) on release 1.4's
 measured SRAM views, and `make signoff SIGNOFF_ARGS=--release` from a clean
 checkout of that commit rebuilt the same layout and views and passed both
-grades with the own checks 6 of 6 (run V). The main branch now carries
-release 1.5's SRAM views, on which no layout has been signed off: a clean
-checkout's `make signoff` rebuilds the layout for them.
+grades with the own checks 6 of 6 (run V). The main branch's flow still
+reads release 1.4's SRAM views (`sram/measured.json`), so a clean checkout
+builds release 1.4's layout; release 1.5's views stand beside them in
+`sram/measured_1_5.json`, since a placement on them stops the equivalence
+step's merge of clock-gate copies (`runs/signoff_1_5.rst`).
 
 Closed in release 1.5 so far:
 
@@ -135,7 +137,9 @@ Open in release 1.5:
 
 - **The 80 MHz setup target** (+0.183 ns against +0.20 ns at ss) on the
   release 1.4 layout; the layout rebuilt for the new views missed setup by
-  1.99 ns at the global route and did not route (attempt 1). Neither grade
+  1.99 ns at the global route and did not route (attempt 1), and a
+  placement on them stops the equivalence step's merge of clock-gate
+  copies, so the flow still reads release 1.4's views. Neither grade
   has been through the whole sign-off, the release bars, `make signoff`
   from a clean checkout or `make handoff` on the new views, and the power
   at 80 and 100 MHz on them was not analysed.
