@@ -15,7 +15,8 @@ Runs A and B: the release 1.4 layout on the release 1.5 views
 Run A is ``signoff run signoff/stabilizer.toml --only timing --out
 build/signoff_retime80`` and run B the same for
 ``signoff/stabilizer_100mhz.toml`` (``build/signoff_retime100``), both on
-the measurements file of this release's commit. Both are SIGNOFF PARTIAL
+the measurements file of commit c11845c (``sram/measured_1_5.json``
+since commit 8d888d4). Both are SIGNOFF PARTIAL
 with the eight timing groups passed (corners, parasitics, slack,
 electrical, constrained, clocks, sdc, exceptions).
 

@@ -42,8 +42,9 @@ integration with the views in `views/` and the notes in
 ## Release 1.5 on the release 1.4 layout
 
 Runs A and B of `runs/signoff_1_5.rst` (`signoff run --only timing`, each
-grade in a folder of its own), on the views of this release's measurements
-file and the layout of release 1.4.
+grade in a folder of its own), on the views of the measurements file of
+commit c11845c (the same file is `sram/measured_1_5.json` since commit
+8d888d4) and the layout of release 1.4 (commit fa1f3c7's build).
 
 | Target | 80 MHz grade | 100 MHz grade |
 |---|---|---|
