@@ -39,6 +39,7 @@ sram-netlists:
 	python3 sram/characterize.py --netlists $(SRAM_BUILD)/netlist
 
 # Simulate the read at both grades' waveforms, t_min, setup and hold again at points on and between the
-# grid and judge the views one-sided
-sram-view-check: $(BUILD)/views/.done
-	$(call logged,python3 sram/view_check.py --views $(BUILD)/views/lib --out $(SRAM_BUILD)/view_check,sram_view_check)
+# grid and judge release 1.5's views one-sided
+sram-view-check:
+	python3 sram/liberty.py --measured sram/measured_1_5.json --out $(SRAM_BUILD)/views_1_5 --check
+	$(call logged,python3 sram/view_check.py --views $(SRAM_BUILD)/views_1_5 --out $(SRAM_BUILD)/view_check,sram_view_check)
