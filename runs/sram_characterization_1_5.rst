@@ -418,9 +418,11 @@ the table takes the 80 MHz figure moved by the most that 100 MHz was worse
 at any point of any corner (+3.7 ps on t_fd, -1.4 ps on t_min, and the
 slews likewise). A read after a 3.6 ns high phase, the shortest the 100 MHz clock gives
 (step ``trend``, one unsplit deck at ss, 0.06 ns and 4 fF, 2,089 s), took
-6.4275 ns, 1.2 ps less than the 80 MHz grid point there (6.4287 ns, a
-restarted run), so the views' figure covers it; its 4.0 ns counterpart had
-not finished when this record was written.
+6.4275 ns, and the same deck with the grade's 4.0 ns high phase 6.4316 ns
+(784 s): the shorter precharge reads 4.1 ps faster, so the 4.0 ns figure
+bounds the 100 MHz grade. Against the 80 MHz grid point there (6.4287 ns,
+a restarted run) the unsplit 100 MHz deck is 2.9 ps slower, within the
++3.7 ps that the stand-in adds.
 
 **Between the points.** A read in the middle of a square of the grid was
 simulated for the four squares that hold the layout's point at each corner

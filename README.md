@@ -154,7 +154,7 @@ Open in release 1.5:
   reads is not shown.
 - The 100 MHz grade was simulated at 10 of the 48 grid points and stands
   in from the 80 MHz figures elsewhere (a read after a 3.6 ns high phase
-  was 1.2 ps faster than the 80 MHz point at ss).
+  was 4.1 ps faster than after the grade's 4.0 ns at ss).
 - The whole-netlist profile was not taken alone at 1, 4 and 8 threads.
 - The sign-off's `sram_256x32` logic and arc checks stay `tool:` rows with
   the measured rate (about 360 hours a corner for the logic check).
