@@ -274,9 +274,11 @@ comparison is therefore indicative only.
 At both corners compared, the whole netlist reads as the reduced one does,
 within 1.4 ps and 0.02%, and is never worse by more than the restarts'
 own error; the views carry the whole netlist's ratio where it is worse at
-all (energy at ss, x 1.0002; t_fd at ff, x 1.000004), since the
-simulator's repeatability (one deck run twice) was not measured: its run
-ended when the machine ran out of memory. Not compared in this release: the
+all (energy at ss, x 1.0002; t_fd at ff, x 1.000004). The simulator
+repeats itself exactly at one thread: the grid deck at ss, 80 MHz, 0.06 ns
+and 4 fF, run a second time (``char15repeat``, 492 s), gave the same t_fd,
+both t_min and the energy to the last printed digit (1 fs, 0.1 fJ), so any
+figure of the whole netlist that is worse at all counts as worse. Not compared in this release: the
 second segment at any corner, the tt corner (its first segment was stopped
 to free a slot for the read grid), and one setup and one hold on the whole
 netlist. These runs carry no control-net load on either netlist, since
@@ -578,8 +580,9 @@ What was not run
 * The view check (``make sram-view-check``) on these views: its 24
   simulations were started but had not finished when this record was
   written.
-* The simulator's repeatability, the second whole-netlist segment at any
-  corner, the whole netlist at tt, and setup and hold on the whole netlist.
+* The second whole-netlist segment at any corner (ss was still running when
+  this record was written), the whole netlist at tt, and setup and hold on
+  the whole netlist.
 * The low-phase searches with the new judging, at every corner.
 * The 100 MHz grade at most grid points of tt and ff, which stand in from
   the 80 MHz figures as above.

@@ -147,8 +147,9 @@ Open in release 1.5:
 - The view check's simulations did not finish (`sram_view_check`), so the
   views' one-sided check and its planted fault have not run.
 - The whole-netlist comparison lacks tt, the second segment (the same-
-  column t_min), setup and hold and the simulator's repeatability
-  (`sram_reduced_netlist`); the comparison ran without the control-net load.
+  column t_min) and setup and hold (`sram_reduced_netlist`); the comparison
+  ran without the control-net load. The simulator repeats a deck exactly at
+  one thread.
 - The low-phase searches with the new judging instant were not run, so the
   ff low phase keeps the ss bound and the cause of release 1.4's wrong ff
   reads is not shown.
