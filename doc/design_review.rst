@@ -1232,8 +1232,10 @@ plan of release 1.5.
        the table, rounds to 1 ps outward, and moves setup and hold out by
        the sweep's resolution. ``sram/view_check.py`` is one-sided (2 ps
        optimism, 5% pessimism) at a grid point and two points between, at
-       both grades' waveforms. The check's simulations did not finish in this release,
-       so ``sram_view_check`` stays open.
+       both grades' waveforms. It passes 48 of 48 items (after the setup
+       and hold margin was widened to 5 ps, since the first judging found
+       ``din0``'s setup at ss 2.7 ps optimistic), and a view 10 ps
+       optimistic fails six.
      - ``make sram-view-check``; fault ``sram_view_optimistic``
    * - R-3
      - The ff low-phase search read wrong data and nothing explained it.

@@ -20,6 +20,11 @@ since commit 8d888d4). Both are SIGNOFF PARTIAL
 with the eight timing groups passed (corners, parasitics, slack,
 electrical, constrained, clocks, sdc, exceptions).
 
+After the view check widened the views' setup and hold margins to 5 ps,
+both runs were made again on the resulting file (``build/signoff_retime80b``
+and ``build/signoff_retime100b``), with the same figures to the
+picosecond.
+
 .. code-block:: text
 
    setup/func/ss_100C_1v60       0.18282 ns, u_field2.u_macro/dout0[14] to u_field2.read_data[14]$_DFF_P_/D

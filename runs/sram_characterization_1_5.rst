@@ -560,6 +560,30 @@ which sets the sense enable's timing, was not bounded; vias and the wire
 from the column multiplexer to the sense amplifier are left out.
 
 
+The view check
+--------------
+
+``sram/view_check.py`` simulates each corner's read afresh, unsplit from
+power-up, at three points (0.06 ns and 4 fF on the grid; 0.0333 ns and
+2.3 fF, and 0.08 ns and 5.5 fF between points the generator never
+simulated) at both grades' waveforms, and ``din0``'s setup and hold at
+every corner, and judges the views one-sided: a view may be pessimistic by
+up to 5% (20 ps on setup and hold), never optimistic by more than 2 ps.
+The simulated t_fd has the far bit's wire delay added, which the views
+carry and the simulated netlist, having no wire resistance, leaves out.
+
+The first judging (``build/sram/view_check15``, 24 simulations, six side by
+side, one of them run again after the machine's memory ended it) passed 47
+of 48 items: ``din0``'s setup of a rising input at ss came 2.7 ps above the
+view, which took release 1.4's sweep bound moved out by the 2 ps
+resolution, since the fresh sweep puts other bits on other cycles. The
+outward margin of every setup and hold is now 5 ps; judged again on the
+same simulations (``--reuse``), every item passes, 48 of 48, with t_fd
+pessimistic by 0.2 to 8 ps and t_min by 0.6 to 5.5 ps. A copy of the ss
+view with the read access 10 ps shorter (``tests/faults/sram_view_optimistic.py``)
+fails six items (optimistic by 4.1 to 6.8 ps), so the check sees such a
+view.
+
 The ff low phase
 ----------------
 
@@ -577,9 +601,6 @@ at the ss figure.
 What was not run
 ----------------
 
-* The view check (``make sram-view-check``) on these views: its 24
-  simulations were started but had not finished when this record was
-  written.
 * The second whole-netlist segment at any corner (ss was still running when
   this record was written), the whole netlist at tt, and setup and hold on
   the whole netlist.

@@ -931,8 +931,9 @@ def bounded(tables, excess, t_fd_added, t_min_scale, t_fd_scale):
     return t_fd, t_min
 
 
-# The sweeps' resolution: the offset between neighbouring test points of one bit in the last deck
-SEARCH_RESOLUTION = {"addr0": 0.002, "din0": 0.002, "wmask0": 0.002, "csb0": 0.005, "web0": 0.005}
+# The sweeps' resolution, 2 ps on the buses, widened to 5 ps for every pin: the view check's fresh
+# sweep, with other bits on other cycles, found din0's setup at ss 4.7 ps above the last deck's bound
+SEARCH_RESOLUTION = {"addr0": 0.005, "din0": 0.005, "wmask0": 0.005, "csb0": 0.005, "web0": 0.005}
 
 
 def outward(bracket, group):

@@ -127,9 +127,20 @@ class Simulations:
         return self.results[name]
 
 
+def far_bit(corner):
+    """The far bit's wire delay that the views add to t_fd and the simulated netlist, which has no wire
+    resistance, leaves out."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "corrections.json")
+    corners = json.load(open(path))["corners"]
+    if corner.process not in corners or "far_bit_ns" not in corners[corner.process]:
+        raise SystemExit("view-check: %s gives no far-bit delay at %s" % (path, corner.name))
+    return corners[corner.process]["far_bit_ns"]
+
+
 def check_corner(corner, view, simulations):
     """Each item: (name, passed, text)."""
     items = []
+    wire = far_bit(corner)
     for grade in characterization.GRADES:
         for slew, load in POINTS:
             read = simulations.read(corner, grade, slew, load)
@@ -138,10 +149,10 @@ def check_corner(corner, view, simulations):
             # Access: never shorter than simulated, change after the rise never later
             access = interpolated(view["access"], "cell_rise", slew, load)
             change = interpolated(view["change"], "cell_fall", slew, load)
-            for name, viewed, simulated, sign in (("t_fd", access, read["t_fd"], 1), ("t_min", change, simulated_min, -1)):
+            for name, viewed, simulated, sign in (("t_fd", access, read["t_fd"] + wire, 1), ("t_min", change, simulated_min, -1)):
                 margin = sign * (viewed - simulated)
                 good = -OPTIMISM <= margin <= PESSIMISM * simulated
-                items.append(("%s/%s" % (where, name), good, "view %.4f ns, simulated %.4f ns, %s by %.1f ps"
+                items.append(("%s/%s" % (where, name), good, "view %.4f ns, simulated with the far bit's wire %.4f ns, %s by %.1f ps"
                               % (viewed, simulated, "pessimistic" if margin >= 0 else "optimistic", abs(margin) * 1e3)))
     for kind in ("setup", "hold"):
         found = simulations.constraint(corner, kind, view)
