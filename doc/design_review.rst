@@ -1215,9 +1215,9 @@ plan of release 1.5.
      - The whole netlist runs in restarted segments from the reduced
        netlist's state with every cell at its contents. At ss and ff the whole netlist's first segment (first
        read's t_fd, partner's t_min, one period's energy) agrees with the
-       reduced netlist restarted alike within 1.4 ps and 0.02%; tt, the
-       second segment and setup and hold are not compared yet, so the row
-       stays open. The control nets' wire load (113, 94 and 61 fF) and the
+       reduced netlist restarted alike within 1.4 ps and 0.02%, and so
+       does the second segment at ss; tt, ff's second segment and setup
+       and hold are not compared yet, so the row stays open. The control nets' wire load (113, 94 and 61 fF) and the
        far bit's wire delay (23 to 36 ps, bounded from the layout's
        geometry and the kit's metal models) are in the views.
      - runs/sram_characterization_1_5.rst; signoff/pending

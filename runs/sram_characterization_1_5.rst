@@ -250,6 +250,14 @@ comparison is therefore indicative only.
      - 26.940 pJ
      - 26.944 pJ
      - +0.02%
+   * - ss, t_fd second read (second segment)
+     - 6.3417 ns
+     - 6.3416 ns
+     - -0.05 ps
+   * - ss, t_min same column (second segment)
+     - 4.0753 ns
+     - 4.0754 ns
+     - +0.04 ps (later)
 
 .. list-table:: Whole against reduced at ff (the same restart, first segment)
    :header-rows: 1
@@ -278,8 +286,9 @@ all (energy at ss, x 1.0002; t_fd at ff, x 1.000004). The simulator
 repeats itself exactly at one thread: the grid deck at ss, 80 MHz, 0.06 ns
 and 4 fF, run a second time (``char15repeat``, 492 s), gave the same t_fd,
 both t_min and the energy to the last printed digit (1 fs, 0.1 fJ), so any
-figure of the whole netlist that is worse at all counts as worse. Not compared in this release: the
-second segment at any corner, the tt corner (its first segment was stopped
+figure of the whole netlist that is worse at all counts as worse. The second segment at ss
+(whole_ss_b, 3,107 s) agrees too. Not compared in this release: the
+second segment at ff, the tt corner (its first segment was stopped
 to free a slot for the read grid), and one setup and one hold on the whole
 netlist. These runs carry no control-net load on either netlist, since
 they started before it was added. ``sram/corrections.json`` holds the
@@ -601,9 +610,8 @@ at the ss figure.
 What was not run
 ----------------
 
-* The second whole-netlist segment at any corner (ss was still running when
-  this record was written), the whole netlist at tt, and setup and hold on
-  the whole netlist.
+* The second whole-netlist segment at ff, the whole netlist at tt, and
+  setup and hold on the whole netlist.
 * The low-phase searches with the new judging, at every corner.
 * The 100 MHz grade at most grid points of tt and ff, which stand in from
   the 80 MHz figures as above.

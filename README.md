@@ -145,8 +145,8 @@ Open in release 1.5:
   has been through the whole sign-off, the release bars, `make signoff`
   from a clean checkout or `make handoff` on the new views, and the power
   at 80 and 100 MHz on them was not analysed.
-- The whole-netlist comparison lacks tt, the second segment (the same-
-  column t_min) and setup and hold (`sram_reduced_netlist`); the comparison
+- The whole-netlist comparison lacks tt, the second segment at ff (the
+  same-column t_min) and setup and hold (`sram_reduced_netlist`); the comparison
   ran without the control-net load. The simulator repeats a deck exactly at
   one thread.
 - The low-phase searches with the new judging instant were not run, so the
