@@ -288,8 +288,11 @@ and 4 fF, run a second time (``char15repeat``, 492 s), gave the same t_fd,
 both t_min and the energy to the last printed digit (1 fs, 0.1 fJ), so any
 figure of the whole netlist that is worse at all counts as worse. The second segment at ss
 (whole_ss_b, 3,107 s) agrees too. Not compared in this release: the
-second segment at ff, the tt corner (its first segment was stopped
-to free a slot for the read grid), and one setup and one hold on the whole
+second segment at ff, and the tt corner: its first segment was stopped
+twice, once to free a slot for the read grid and once because at its rate
+(0.88 ns in 10 minutes after reading the netlist) it would not have ended
+within the session (its reduced counterpart, split_tt_a, is done:
+3.7251 ns, 1.8190 ns, 38.727 pJ), and one setup and one hold on the whole
 netlist. These runs carry no control-net load on either netlist, since
 they started before it was added. ``sram/corrections.json`` holds the
 comparison (``python3 sram/whole.py compare``), and the
