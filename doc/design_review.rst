@@ -1240,10 +1240,10 @@ plan of release 1.5.
    * - R-3
      - The ff low-phase search read wrong data and nothing explained it.
      - medium
-     - The deck's judging instant is fixed (U-5), but the
-       searches were not run again in this release, so the cause is not
-       shown from waveforms and the views keep the ss low-phase bound at
-       ff. Open.
+     - Found: the deck judged the reference reads 2.8 ns after the fall,
+       on ``dout0``'s edge at ff. Judged at the end of the low phase, every
+       reference read is right and the ff search ends at 2.2 ns (fails at
+       1.8 ns); no read under the block's waveforms was wrong.
      - runs/sram_characterization_1_5.rst
    * - R-4
      - The ``tool:`` rows of the macro's models check named a time-out that
@@ -1313,5 +1313,6 @@ plan of release 1.5.
      - medium
      - Wide-phase reads are judged at the end of their low phase and
        narrow-phase reads just before the earliest change after the next
-       rise (release 1.4's least t_min less 0.1 ns). The searches were not run again in this release.
+       rise (release 1.4's least t_min less 0.1 ns). Low phase: ss
+       6.1 ns (first deck), tt 3.3 ns, ff 2.2 ns.
      - runs/sram_characterization_1_5.rst

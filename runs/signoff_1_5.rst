@@ -23,7 +23,10 @@ electrical, constrained, clocks, sdc, exceptions).
 After the view check widened the views' setup and hold margins to 5 ps,
 both runs were made again on the resulting file (``build/signoff_retime80b``
 and ``build/signoff_retime100b``), with the same figures to the
-picosecond.
+picosecond, and once more after the ff low-phase search gave 2.2 ns in
+place of the ss bound (``build/signoff_retime80c`` and ``100c``): the same
+setup and hold, and the pulse-width items at ff +4.011 ns (80 MHz) and
++2.822 ns (100 MHz) in place of +0.651 and +0.601 ns.
 
 .. code-block:: text
 
@@ -54,12 +57,12 @@ picosecond.
      - +0.167 ns
    * - Pulse width at the SRAM clocks, nominal waveform
      - +0.664 / +0.651 ns (ss / ff)
-     - +0.664 / +0.651 ns
-     - +0.614 / +0.601 ns
+     - +0.664 / +4.011 ns
+     - +0.614 / +2.822 ns
    * - Pulse width at the worse phase (D5), by hand
      - +0.414 / +0.401 ns at 80 MHz
-     - +0.414 / +0.401 ns (the 0.25 ns of the 2% allowance taken off)
-     - +0.414 / +0.401 ns (0.20 ns taken off)
+     - +0.414 / +3.761 ns (the 0.25 ns of the 2% allowance taken off)
+     - +0.414 / +2.622 ns (0.20 ns taken off)
 
 The read-data flops' window is one budget: setup at ss lost 114 ps, since
 t_fd at ss grew by 107 ps (the control nets' wire load 83 ps, the far bit's

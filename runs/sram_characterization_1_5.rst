@@ -602,20 +602,49 @@ The ff low phase
 The low-phase deck now judges its wide-phase reference reads at the end of
 their low phase and each narrow-phase read just before the earliest change
 after the next rise (release 1.4's least t_min at the corner less 0.1 ns:
-3.35, 1.70 and 1.18 ns), as review finding U-5 asks. The
-searches were not run again in this release: the machine's memory went to
-the read grid and the whole netlist, so the cause of release 1.4's wrong
-reference reads at ff is not shown from waveforms, and the views keep the
-ss figure (5.56 ns) for the low phase at ff. The ff high phase takes the
-measured 1.0 ns (it failed at 0.8 ns), which release 1.4's views had left
-at the ss figure.
+3.35, 1.70 and 1.18 ns), as review finding U-5 asks. With that rule the
+searches were run again (``build/sram/char15pulse``, release 1.4's deck
+otherwise, one deck of four widths each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Low phase: passes / fails
+     - High phase: passes / fails
+     - Run time (low, high)
+   * - ss_100C_1v60
+     - 6.1 / 5.2 ns (first deck; release 1.4's second deck gave 5.56 /
+       5.38 ns, which the views keep)
+     - 2.0 / 1.6 ns
+     - 1,695 s, 1,450 s
+   * - tt_025C_1v80
+     - 3.3 / 2.7 ns
+     - 1.5 / 1.2 ns
+     - 1,486 s, 1,185 s
+   * - ff_n40C_1v95
+     - 2.2 / 1.8 ns
+     - 1.0 / 0.8 ns
+     - 3,490 s, 2,315 s
+
+At ff every wide-phase reference read now comes back right, so the search
+runs to its end. Release 1.4's wrong reads came from the judging instant:
+the deck read the data 2.8 ns after the fall, which at ff lies 82 ps after
+the slowest bit's half-supply point at the grid's light corner and before
+it at its heavy corner (t_fd 2.67 to 2.81 ns in release 1.4's table), while
+``dout0`` takes 0.66 to 0.72 ns from 10% to 90%, so the data was judged on
+its edge. No read of the macro was wrong under a waveform the block
+produces. The views take the ff low phase as measured (2.2 ns, in place of
+the ss bound) and the ff high phase as measured (1.0 ns). The figures are
+high by up to the search's step (0.4 to 0.9 ns). The second ss deck at
+0.18 ns steps had not finished when this record was written.
 
 What was not run
 ----------------
 
 * The second whole-netlist segment at ff, the whole netlist at tt, and
   setup and hold on the whole netlist.
-* The low-phase searches with the new judging, at every corner.
+* The second low-phase deck at ss with the new judging.
 * The 100 MHz grade at most grid points of tt and ff, which stand in from
   the 80 MHz figures as above.
 * Setup and hold of the inputs, write and deselected energy, leakage, pin

@@ -149,9 +149,6 @@ Open in release 1.5:
   same-column t_min) and setup and hold (`sram_reduced_netlist`); the comparison
   ran without the control-net load. The simulator repeats a deck exactly at
   one thread.
-- The low-phase searches with the new judging instant were not run, so the
-  ff low phase keeps the ss bound and the cause of release 1.4's wrong ff
-  reads is not shown.
 - The 100 MHz grade was simulated at 10 of the 48 grid points and stands
   in from the 80 MHz figures elsewhere (a read after a 3.6 ns high phase
   was 4.1 ps faster than after the grade's 4.0 ns at ss).
