@@ -637,7 +637,8 @@ its edge. No read of the macro was wrong under a waveform the block
 produces. The views take the ff low phase as measured (2.2 ns, in place of
 the ss bound) and the ff high phase as measured (1.0 ns). The figures are
 high by up to the search's step (0.4 to 0.9 ns). The second ss deck at
-0.18 ns steps had not finished when this record was written.
+0.18 ns steps was stopped unfinished, so that no run was left to the end of
+the session.
 
 What was not run
 ----------------
