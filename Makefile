@@ -227,8 +227,8 @@ include sram/sram.mk
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Continuous integration: function checks, the arithmetic units, the pin plan against the committed
-# abstract, the flow through placement with its checks, equivalence, the early sign-off on the
-# placed design, and the reset and scan checks
-ci: signoff-function arithmetic-check check-pin-plan ci-flow early reset-xcheck scan-shift
+# Continuous integration: function checks, the arithmetic units, the register port's reset race
+# bench, the pin plan against the committed abstract, the flow through placement with its checks,
+# equivalence, the early sign-off on the placed design, and the reset and scan checks
+ci: signoff-function arithmetic-check reg-reset-race check-pin-plan ci-flow early reset-xcheck scan-shift
 	@echo "ci: all checks passed"

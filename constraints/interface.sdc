@@ -66,8 +66,8 @@ set_output_delay {*}$port_clock -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # A synchronizer or held word has no hold relation to the other clock
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# The acknowledge, the read data and the core reset that clears the
-# acknowledge synchronizer cross the other way under the same rule
+# The acknowledge, the read data and the core reset that stops reg_ack and
+# reg_rdata cross the other way under the same rule
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # A synchronizer or held word has no hold relation to the other clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -131,8 +131,9 @@ plan and the limits of the 100 MHz grade gave S-1 to S-4.
      - medium
      - ``reg_ack`` is held until ``reg_req`` falls, the internal request
        is withdrawn when the acknowledge is seen, and a core reset clears
-       only the acknowledge synchronizer, never ``reg_ack``.
-     - ``slow_master``
+       no flop of the ``reg_clk`` side: it only stops ``reg_ack`` from
+       rising and ``reg_rdata`` from loading (finding C-1).
+     - ``slow_master``; ``make reg-reset-race``
    * - R13
      - With candidate ``n`` on engine ``n mod E`` in cycle ``n div E``,
        every engine reads nearly all 240 window samples, so each window
@@ -1316,3 +1317,64 @@ plan of release 1.5.
        rise (release 1.4's least t_min less 0.1 ns). Low phase: ss
        6.1 ns (first deck), tt 3.3 ns, ff 2.2 ns.
      - runs/sram_characterization_1_5.rst
+
+Reset crossing of the register port
+-----------------------------------
+
+A reading of the register port's resets against the rule that a reset must
+not clear, between clock edges, a flop whose output reaches flops that the
+same reset does not clear, other than through the first stage of a
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case
+     - Severity
+     - Resolution
+     - Covered by
+   * - C-1
+     - The core reset cleared both stages of the acknowledge synchronizer
+       at once, and the synchronizer's output reached ``reg_ack``,
+       ``port_request``, the 16 ``reg_rdata`` flops and the hold registers'
+       clock gate by different paths. A core reset a few tens of
+       picoseconds before the acknowledge edge could give ``reg_ack`` high
+       with ``port_request`` still set: the core repeats the write after
+       its reset, and that acknowledge answers the master's next request,
+       which is lost. Other splits gave ``reg_ack`` over read data not
+       loaded. Zero-delay simulation never splits a decision, so no bench
+       run showed it.
+     - high
+     - No reset clears the acknowledge synchronizer. The read data loads on
+       the first edge of the synchronized acknowledge and ``reg_ack`` rises
+       on the next; the core reset only stops each of these (a single flop
+       decision on its own edge), ``port_request`` falls on the acknowledge
+       edge either way, and ``done`` follows ``reg_ack`` an edge later. A
+       transfer whose acknowledge the reset stopped is captured again from
+       the master's held request and performed after the reset. The
+       handshake's state takes the register-port reset on an edge, so
+       neither reset changes ``start`` between edges; ``reg_ack`` and
+       ``reg_rdata`` are cleared at once by it and feed only the port and
+       flops that it clears too. The transfer takes one ``reg_clk`` edge
+       more.
+     - ``make reg-reset-race`` (the core reset on either side of every
+       clk and ``reg_clk`` edge of a cut write and a cut read, with every
+       register that races taken every way; planted fault
+       ``acknowledge_reset_race``, the earlier register port, fails it);
+       bench runs ``core_reset`` and ``both_resets``
+   * - C-2
+     - The same rule, read for the core's read data: a core reset on the
+       edge that loads ``read_data`` can leave it partly loaded, since the
+       request synchronizer and the registers that it reads are cleared at
+       once and ``read_data`` is not.
+     - medium
+     - Such data is never taken: the ``reg_clk`` side loads ``reg_rdata``
+       only from the second edge after the core's acknowledge reaches it,
+       and not while the core is in reset, which by then it is; the held
+       transfer is read again after the reset. ``read_data`` keeps no
+       reset, so that no core reset changes data that the ``reg_clk`` side
+       may be taking.
+     - ``make reg-reset-race`` (cut read: ``read_data`` races at the
+       core's load edge in both clock phases)
+

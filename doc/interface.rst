@@ -157,10 +157,12 @@ The register port uses a four-phase handshake on ``reg_clk``:
    ``reg_req`` low. The master may raise the next request on any later
    edge.
 
-The block captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` on the edge
-that starts the transfer. A transfer takes about seven ``reg_clk`` cycles from the request to the
-fall of the acknowledge: two synchronizer stages into ``clk``, one core
-cycle, two stages back, and one cycle each for the master's two edges.
+The block captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` on the first
+``reg_clk`` edge that sees ``reg_req`` high, which starts the transfer. A
+transfer takes about eight ``reg_clk`` cycles from the request to the fall
+of the acknowledge: two synchronizer stages into ``clk``, one core cycle,
+two stages back, one edge on which the read data is taken, and one cycle
+each for the master's two edges.
 
 Registers
 ~~~~~~~~~
@@ -187,14 +189,15 @@ Registers
      - 11:0
      - read, write
      - 0
-     - search bias, subtracted from the SAD at the neighbours' vectors
+     - search bias, unsigned, subtracted from the SAD at the neighbours'
+       vectors
    * - 0x02
      - ``STATUS``
      - 15:0 ``FIELDS``
      - read only
      - 0
-     - count of fields whose last block has been blended since the core
-       reset, modulo 65,536
+     - count of fields, pass-through fields included, whose last block has
+       been blended since the core reset, modulo 65,536
    * - 0x10 to 0x1F
      - ``GAIN0`` to ``GAIN15``
      - 7:0
@@ -225,8 +228,10 @@ Colliding requests
        search applies to that field.
    * - ``RESTART`` written twice before a field starts
      - One pass-through field.
-   * - ``RESTART`` written in the cycle in which a field takes it
-     - That field and the next one both pass through.
+   * - ``RESTART`` written in the cycle in which a field's first block
+       enters the search
+     - The write applies to the next field. If ``RESTART`` was already
+       pending, that field passes too.
    * - Field read and write-back on one field macro
      - Never in one cycle: the slot table gives each its own cycle, and
        the wrapper's assertion fails otherwise. The read always returns the
@@ -240,7 +245,10 @@ Colliding requests
    * - Core reset during a register transfer not yet acknowledged
      - The transfer is held. The core performs it after the reset ends, on
        the reset values, and ``reg_ack`` then rises. A read returns the
-       value after the reset.
+       value after the reset. Where the core had already performed the
+       transfer before the reset, the reset clears what it wrote, and the
+       block takes the master's held request again once the core's
+       acknowledge has fallen.
    * - Core reset after ``reg_ack`` has risen
      - ``reg_ack`` stays high until ``reg_req`` falls, and the transfer is
        not repeated. The reset then clears what the transfer wrote.
@@ -256,7 +264,8 @@ Colliding requests
      - The core performs it with the captured address and data, but no
        acknowledge reaches the master. The master must repeat the transfer
        if it needs the answer.
-   * - Both resets together during a transfer
+   * - Both resets asserted within one ``reg_clk`` cycle of each other
+       during a transfer
      - Every register holds its reset value afterwards, whether or not
        the core performed the transfer before the reset, and no
        acknowledge reaches the master.
@@ -290,4 +299,5 @@ Reset behaviour at the ports
 Each reset must be held for at least 200 ns with both clocks running. The
 first ``dil_valid`` beat after ``rst_n`` rises is taken once ``dil_ready``
 rises, and it is beat 0 of a new field. A request raised on the first
-``reg_clk`` edge after ``reg_rst_n`` rises is served.
+``reg_clk`` edge after ``reg_rst_n`` rises is served. A request raised while
+``reg_rst_n`` is low and held through its release is served as well.

@@ -401,7 +401,8 @@ stage, which are the same for the 512-word banking. Its figures for the block ra
 same, and the bench checks that the 256-word banking gives exactly 16 and
 60.
 
-With an input slower than one block a slot, the last block's last beat,
+When no slot runs beyond cycle ``a + 2``, for example with every block at
+least ``2P`` cycles after the one before, the last block's last beat,
 accepted in cycle ``a``, gives the last output beat in cycle
 ``a + P + 18``.
 
@@ -421,6 +422,9 @@ Clocks and resets
      - 50 ns, asynchronous to ``clk``
      - register port request, acknowledge and read data
 
+``reg_clk`` may stop while no register transfer is in progress and neither
+reset is asserted; the core does not need it.
+
 Both resets assert asynchronously and are released through two-flop
 synchronizers in their own domain. In ``test_mode`` the synchronizers are
 bypassed and the reset pins drive the flops directly, so scan can control
@@ -435,8 +439,13 @@ asserted and until the first cycle after the synchronizer releases it. The
 partial field is dropped: the next beat accepted is beat 0 of block 0 of a
 new field, and that field passes through. No port marks the start of a
 field, so the dilation unit and the upsampler must restart their fields
-with ``rst_n``. The ``reg_clk`` side runs on. A register transfer that the
-core reset cuts is described in the interface description.
+with ``rst_n``. The ``reg_clk`` side runs on: the core reset clears none of
+its flops, and reaches it only where it stops ``reg_ack`` from rising and
+``reg_rdata`` from loading. These two decisions fall on different edges, so
+a reset that asserts near either edge cannot leave ``reg_ack`` high over
+read data that it cut, nor a finished transfer still requested. A register
+transfer that the core reset cuts is described in the interface
+description.
 
 The field and strip memories are not cleared, and their contents are
 undefined after a core reset. A reset that asserts while an access is under
@@ -449,7 +458,10 @@ Register-port reset (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A register-port reset clears the ``reg_clk`` side of the register port:
-its state, ``reg_ack`` and ``reg_rdata``. The core runs on, with its
+``reg_ack`` and ``reg_rdata`` at once, and the handshake's state on the
+next ``reg_clk`` edge, so that the decision to start a transfer changes only
+at edges. The acknowledge synchronizer is not cleared: it follows the
+core's acknowledge. The core runs on, with its
 registers unchanged. The flops that hold the transfer's address, write
 enable and data are not cleared by it.
 
@@ -459,7 +471,8 @@ Minimum reset length
 Each reset must be held low for at least 200 ns, which is four ``reg_clk``
 cycles and 16 ``clk`` cycles, with both clocks running. The four
 ``reg_clk`` cycles let the register port withdraw or finish a transfer
-cut by the reset (two synchronizer stages each way), and the 16 ``clk``
+cut by the reset (two synchronizer stages each way, and the acknowledge
+synchronizer low again before the release), and the 16 ``clk``
 cycles cover the core's reset synchronizer and the request synchronizer
 with margin.
 

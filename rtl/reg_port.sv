@@ -20,15 +20,21 @@ module reg_port (
 );
 
   // Run the handshake
-  // port_request and reg_ack encode the state: idle (neither), busy
-  // (port_request) and done (reg_ack).
+  // port_request and done hold the state: idle (neither), busy (port_request)
+  // and done (done, until reg_req falls). Both take the register-port reset on
+  // an edge, and the acknowledge synchronizer has no reset, so start, take and
+  // finish change only at reg_clk edges.
   logic port_request;
+  logic done;
   logic acknowledge_sync;
+  logic acknowledge_held;
   logic start;
+  logic take;
   logic finish;
 
-  assign start = reg_req && !port_request && !reg_ack && !acknowledge_sync;
-  assign finish = port_request && acknowledge_sync;
+  assign start = reg_req && !port_request && !done && !acknowledge_sync;
+  assign take = port_request && acknowledge_sync && !acknowledge_held;
+  assign finish = port_request && acknowledge_held;
 
   // Clear port_request on the clock edge, not at once, so that a request
   // captured just before a register-port reset still reaches the core.
@@ -42,13 +48,31 @@ module reg_port (
     end
   end
 
+  // Raise reg_ack one edge after the read data is taken, unless the core is
+  // in reset. reg_ack is the only flop that takes this decision: port_request
+  // falls on finish either way, and done follows reg_ack an edge later. A
+  // transfer whose acknowledge a core reset stopped is still held by the
+  // master, so the block captures it again once the acknowledge synchronizer
+  // has fallen, and the core performs it after its reset. A register-port
+  // reset clears reg_ack at once; it feeds only the port and done, which that
+  // reset clears too.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
-    end else if (finish) begin
+    end else if (finish && rst_n) begin
       reg_ack <= 1'b1;
     end else if (!reg_req) begin
       reg_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      done <= 1'b0;
+    end else if (!reg_req) begin
+      done <= 1'b0;
+    end else if (reg_ack) begin
+      done <= 1'b1;
     end
   end
 
@@ -95,26 +119,30 @@ module reg_port (
   );
 
   // Synchronize the acknowledge
-  // A core reset clears this synchronizer at once, so that an acknowledge
-  // still on its way is dropped and the transfer waits for the core to
-  // leave reset. Its release is safe because the core holds its
-  // acknowledge low for several cycles after reset.
-  logic acknowledge_reset_n;
-
-  assign acknowledge_reset_n = reg_rst_n & rst_n;
-
+  // No reset clears these flops: they follow the core's acknowledge, which a
+  // core reset clears at once and holds low, and acknowledge_held is the
+  // synchronized acknowledge one edge later.
   sync_2ff u_acknowledge_sync (
     .clk   (reg_clk),
-    .rst_n (acknowledge_reset_n),
+    .rst_n (1'b1),
     .d     (core_acknowledge),
     .q     (acknowledge_sync)
   );
 
+  always_ff @(posedge reg_clk) begin
+    acknowledge_held <= acknowledge_sync;
+  end
+
   // Return the read data
+  // Taken on the first edge of the synchronized acknowledge, one edge before
+  // reg_ack rises, unless the core is in reset. A core reset that stops the
+  // load stops reg_ack on the next edge too, so reg_ack never rises over read
+  // data that a reset cut. A register-port reset clears reg_rdata at once; it
+  // feeds only the port.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_rdata <= '0;
-    end else if (finish) begin
+    end else if (take && rst_n) begin
       reg_rdata <= hold_we ? 16'h0000 : core_read_data;
     end
   end

@@ -87,3 +87,13 @@ sram-idle-energy:
 	$(call logged,ngspice -b $(BUILD)/sram_idle_energy/deck.sp,sram_idle_energy)
 	@grep -q '^energy_second = ' $(BUILD)/logs/sram_idle_energy.log || { echo "sram-idle-energy: no energy in the log"; exit 1; }
 	@grep -E '^energy_(second|third) = ' $(BUILD)/logs/sram_idle_energy.log
+
+# The register port's reset race bench: the core reset on either side of every clk and reg_clk
+# edge of a cut write and a cut read, with the registers that race taken every way
+RACE_WORK = $(BUILD)/checks/reg_reset_race
+RACE_RTL = rtl/reg_port.sv rtl/reg_file.sv rtl/sync_2ff.sv rtl/clock_gate.sv
+
+.PHONY: reg-reset-race
+
+reg-reset-race:
+	$(call logged,python3 tests/reg_reset/run_race.py --work $(RACE_WORK) $(RACE_RTL),reg_reset_race)

@@ -89,7 +89,7 @@ include scripts/views.mk
 # Run the project's own checks on the final layout and netlist, each one also after a failure. The
 # clock check covers both grades' functional constraints, and the views are checked against each
 # grade's functional SDC.
-OWN_CHECKS = reset-xcheck scan-shift check-clocks check-floorplan check-views check-views-100mhz
+OWN_CHECKS = reset-xcheck reg-reset-race scan-shift check-clocks check-floorplan check-views check-views-100mhz
 OWN_RESULT = $(BUILD)/logs/own_checks.txt
 
 .PHONY: check-views-100mhz

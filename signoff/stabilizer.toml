@@ -67,6 +67,15 @@ says = "pins off the pin plan"
 needs = ["build/stabilizer/final/stabilizer.def"]
 release = true
 
+# The register port of the earlier RTL, whose core reset cleared the acknowledge synchronizer at
+# once: the reset race bench finds the split acknowledge
+[[fault]]
+name = "acknowledge_reset_race"
+patch = "tests/faults/acknowledge_reset_race.patch"
+command = "make reg-reset-race THREADS=4"
+says = "BIAS 0123 after a write acknowledged before the reset, expected 0000"
+release = true
+
 [[fault]]
 name = "slot_idle_cycle"
 patch = "tests/faults/slot_idle_cycle.patch"

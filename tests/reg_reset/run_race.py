@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Run the register port's reset race bench on the RTL given.
+
+Lists the RTL's registers, then simulates the bench for a cut write and a cut read, with
+reg_clk's edges 20 ps after clk's and 3 ns after them. Passes only when every run prints
+RACE PASS and exits 0; a missing file, a simulator failure or a time-out fails.
+"""
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+SIMULATE = ROOT / "tools" / "simulate.sh"
+BENCH = ROOT / "tests" / "reg_reset" / "reg_reset_race_tb.sv"
+STATE_LIST = ROOT / "tests" / "reg_reset" / "state_list.py"
+RUNS = [("write", 0, "0.02"), ("write", 0, "3.0"), ("read", 1, "0.02"), ("read", 1, "3.0")]
+RUN_TIMEOUT = 600
+
+
+def kit_models():
+    pdk_root = os.environ.get("PDK_ROOT")
+    if not pdk_root:
+        raise RuntimeError("PDK_ROOT is not set")
+    folder = Path(pdk_root) / "sky130A" / "libs.ref" / "sky130_fd_sc_hd" / "verilog"
+    return [folder / "primitives.v", folder / "sky130_fd_sc_hd.v"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("rtl", nargs="+", type=Path, help="reg_port and the modules under it")
+    parser.add_argument("--work", type=Path, required=True)
+    arguments = parser.parse_args()
+    work = arguments.work.resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    try:
+        sources = kit_models() + [path.resolve() for path in arguments.rtl] + [BENCH]
+        for path in sources + [SIMULATE]:
+            if not path.is_file():
+                raise RuntimeError(f"missing input {path}")
+        listed = subprocess.run([sys.executable, str(STATE_LIST), *map(str, arguments.rtl),
+                                 "--out", str(work / "state_list.svh")], cwd=ROOT)
+        if listed.returncode != 0:
+            raise RuntimeError("the register list could not be written")
+        lines = [f"+incdir+{work}", "+define+FUNCTIONAL", "+define+UNIT_DELAY="] + [str(p) for p in sources]
+        (work / "files.f").write_text("\n".join(lines) + "\n")
+    except RuntimeError as error:
+        print(f"reg_reset_race: cannot run: {error}", file=sys.stderr)
+        return 2
+
+    failed = 0
+    for name, scenario, phase in RUNS:
+        label = f"cut {name}, reg_clk {phase} ns after clk"
+        log_path = work / f"{name}_{phase}.log"
+        start = time.monotonic()
+        passed = False
+        status = None
+        with open(log_path, "w") as log:
+            try:
+                result = subprocess.run([str(SIMULATE), str(work / "files.f"), "reg_reset_race_tb",
+                                         f"+scenario={scenario}", f"+phase_ns={phase}"], cwd=ROOT,
+                                        stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                        timeout=RUN_TIMEOUT)
+                status = result.returncode
+                output = result.stdout
+            except subprocess.TimeoutExpired as expired:
+                status = "timeout"
+                output = expired.stdout or ""
+                if isinstance(output, bytes):
+                    output = output.decode(errors="replace")
+            log.write(output)
+        for line in output.splitlines():
+            if line.startswith("RACE") or line.startswith("race:"):
+                if line.startswith("RACE PASS"):
+                    passed = True
+                elif line.startswith("RACE FAIL"):
+                    passed = False
+                if line.startswith("race:") or line.startswith("RACE FAIL") and failed < 20:
+                    print(f"  {label}: {line}")
+        passed = passed and status == 0 and "RACE FAIL" not in output
+        print(f"reg_reset_race: {label}: {'PASS' if passed else f'FAIL (exit {status})'} in "
+              f"{time.monotonic() - start:.1f} s, log {log_path}", flush=True)
+        failed += 0 if passed else 1
+    print(f"reg_reset_race: {len(RUNS) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
