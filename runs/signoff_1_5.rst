@@ -132,3 +132,75 @@ What was not run
   80 MHz: 28.3 pJ at ss, 39.7 at tt, 48.4 at ff, against 30.4, 39.3 and
   47.7 in release 1.4) and the IR drop, which keeps the specification's
   5 mW (6.25 mW at 100 MHz) a macro and does not depend on the views.
+
+Layout of the register port's mend
+----------------------------------
+
+The register port's mend (commit 498a149) changes a few flops, and a new
+layout run is a new draw of the placement: on the same flow the ECO rounds
+stopped at -0.356 ns of setup at ss against the 10 ns closure clock
+(`eco: round 10`, no setup change in rounds 6 to 10), and sign-off's slack
+check (``--only slack,electrical``, own ``--out``) gave the 100 MHz grade
+-0.284 ns on 13 endpoints. The 80 MHz grade passed (+0.312 ns). The worst
+paths were adder paths inside the engines, from ``difference`` to
+``partial`` and from ``partial`` to ``sad``. In ``g_engine[1]`` the launching
+registers sat on another clock tap than the capturing ones and were clocked
+0.63 ns later. The setup repair declined every move: "at this slack 1 % of
+the period is worth 1.9 % of area".
+
+The closing ECO (``flow/stabilizer/touchup.tcl``) gained a second pass,
+judged at each step with sign-off's slack check on the routed, extracted
+layout. Runs L1 to L5 used commit 498a149 with the flow change uncommitted,
+the thread count pinned at 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flow's setup at ss, 10 ns
+     - Sign-off, 100 MHz grade
+   * - L1
+     - none (the layout of commit 498a149)
+     - -0.356 ns
+     - -0.284 ns, 13 endpoints
+   * - trial
+     - setup repair in the ECO rounds at ``-area_per_period 10``
+     - -0.328 ns (ECO rounds)
+     - not run; not kept
+   * - L2
+     - the leaves whose registers miss setup take a delay cell in front of
+       their buffer, where setup out of them and hold into them keep their
+       margins (12 leaves, then 24)
+     - -0.195 ns
+     - -0.090 ns, 9 endpoints
+   * - L3
+     - and registers whose output slews over 0.40 ns on a missing path take
+       the next drive (28 registers)
+     - -0.207 ns
+     - -0.071 ns, 5 endpoints
+   * - L4
+     - and the leaf's own buffer or clock gate may take a weaker drive; clock
+       gates count as leaves; the clock slew is held under 190 ps; 64 leaves
+     - -0.206 ns
+     - -0.066 ns, 3 endpoints
+   * - trial
+     - and the launching leaves' buffers a stronger drive
+     - -0.207 ns
+     - -0.058 ns, 2 endpoints; not kept
+   * - trial
+     - and every cell on a missing path the drive that gains it most
+     - -0.541 ns after the reroute
+     - not run; not kept (each change was judged on its own path alone)
+   * - L5
+     - L4, with a leaf moved as far as the worse of setup into it and out
+       of it gains, instead of only while setup out of it keeps the margin
+     - -0.144 ns
+     - **+0.007 ns**; hold +0.071 ns
+
+In L4 the capturing clock gate of ``g_engine[1]`` had 0.18 ns of room out of
+its registers against 0.34 ns needed in, so no way passed the rule; L5
+splits the slack between the two stages. The flow's extraction reads these
+paths 0.07 to 0.15 ns worse than sign-off's, which is the margin that the
+pass aims for. On L5 the 80 MHz grade gave setup +0.312 ns, hold
++0.071 ns, and the clock checks 16 of 16.

@@ -267,3 +267,235 @@ proc strengthen_clock_delay_cells {limit steps} {
     puts "clock: $changed delay cells on clock nets over [expr {round($limit * 1000)}] ps made stronger"
     return $changed
 }
+
+# Worst slack of the paths to a set of pins
+proc pins_slack {kind pins corner} {
+    set worst 1e9
+    foreach pin $pins {
+        foreach path [find_timing_paths -to $pin -path_delay $kind -corner $corner] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+# Worst slack of the paths from a set of registers
+proc cells_slack_from {kind cells corner} {
+    set worst 1e9
+    foreach path [find_timing_paths -from $cells -path_delay $kind -corner $corner] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# The registers that a leaf buffer clocks, as timing cells, or none if it clocks anything else
+proc leaf_registers {buffer} {
+    set names {}
+    set output [$buffer findITerm [expr {[string match *dlclkp* [[$buffer getMaster] getName]] ? "GCLK" : "X"}]]
+    foreach term [[$output getNet] getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        if {[[$term getMTerm] getName] ne "CLK" || ![string match *df* [[[$term getInst] getMaster] getName]]} {
+            return {}
+        }
+        lappend names [[$term getInst] getName]
+    }
+    return [get_cells $names]
+}
+
+# Room of a leaf: how far its registers' clock may move later, by setup out of them at the slow
+# corner and hold into them at each hold corner, and how much later it must move for setup into them.
+# A clock gate that drives the leaf adds its enable to the registers' data.
+proc leaf_room {registers setup_margin hold_margins {enable {}}} {
+    set data [concat [get_pins -of_objects $registers -filter "lib_pin_name == D"] $enable]
+    set room [dict create need [expr {$setup_margin - [pins_slack max $data slow]}] \
+        setup_out [expr {[cells_slack_from max $registers slow] - $setup_margin}]]
+    dict for {corner margin} $hold_margins {
+        dict set room hold_$corner [expr {[pins_slack min $data $corner] - $margin}]
+    }
+    return $room
+}
+
+# Whether a leaf keeps its hold room into it and its clock's slew
+proc room_kept {room} {
+    dict for {key value} $room {
+        if {$key ni {need setup_out} && $value < 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The worse of a leaf's setup slack into it and out of it, against the margin
+proc leaf_balance {room} {
+    return [expr {min(-[dict get $room need], [dict get $room setup_out])}]
+}
+
+# The clock input of a leaf's driver: a buffer's A or a clock gate's CLK
+proc leaf_input {buffer} {
+    return [expr {[string match *dlclkp* [[$buffer getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# Put a cell of this master in front of a leaf's driver, beside it; returns the cell
+proc insert_leaf_delay {buffer master} {
+    set block [ord::get_db_block]
+    set pin [leaf_input $buffer]
+    set input [[$buffer findITerm $pin] getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$buffer getName]_late"]
+    set net [odb::dbNet_create $block "[$buffer getName]_late"]
+    $net setSigType CLOCK
+    [$buffer findITerm $pin] disconnect
+    [$buffer findITerm $pin] connect $net
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $net
+    lassign [$buffer getLocation] x y
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth]}] $y
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# Take a delay cell out from in front of a leaf's driver
+proc remove_leaf_delay {buffer cell} {
+    set pin [leaf_input $buffer]
+    set input [[$cell findITerm A] getNet]
+    set net [[$cell findITerm X] getNet]
+    [$buffer findITerm $pin] disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    [$buffer findITerm $pin] connect $input
+}
+
+# Try one way of moving a leaf later, measure the leaf's room, and take it back; a way is a weaker
+# master for the leaf buffer itself or a delay cell in front of it. The room holds the slew of the
+# leaf's clock pins and of the buffer's input under the clock slew limit too.
+proc try_leaf_delay {buffer way registers setup_margin hold_margins slew_limit enable} {
+    lassign $way kind master
+    if {$kind eq "size"} {
+        set own [$buffer getMaster]
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+    } else {
+        set cell [insert_leaf_delay $buffer $master]
+    }
+    set room [leaf_room $registers $setup_margin $hold_margins $enable]
+    set slew [get_property [get_pins "[$buffer getName]/[leaf_input $buffer]"] slew_max]
+    foreach pin [get_pins -of_objects $registers -filter "lib_pin_name == CLK"] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    dict set room slew [expr {$slew_limit - $slew}]
+    if {$kind eq "size"} {
+        $buffer swapMaster $own
+    } else {
+        remove_leaf_delay $buffer $cell
+    }
+    return $room
+}
+
+# Clock the leaves whose registers still miss setup later, where the registers have the room. A
+# leaf is a buffer or a clock gate (leaf_patterns) that clocks registers alone. Its driver first
+# takes a weaker master of its kind (each of ladders lists one kind, strongest first), then a delay
+# cell goes in front of it (masters, fastest first). Of the ways that keep functional hold into the
+# leaf and the clock's slew, it takes the first that brings setup into and out of it to the margin,
+# else the one that leaves the better of the two slacks worst off, if that beats the leaf as it is.
+# The scan data inputs are left to the hold repair after it. At most max_leaves leaves change.
+# Returns the nets touched.
+proc delay_late_leaves {setup_margin hold_margins slew_limit masters ladders leaf_patterns max_leaves} {
+    set block [ord::get_db_block]
+    set touched {}
+    set tried {}
+    set count 0
+    while {$count < $max_leaves} {
+        # The worst endpoint under the margin whose register sits on a leaf not yet tried
+        set buffer ""
+        foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+            set instance [get_property [get_property $path endpoint] instance]
+            if {$instance eq ""} {
+                continue
+            }
+            set inst [$block findInst [get_full_name $instance]]
+            if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+                continue
+            }
+            set driver [net_driver [[$inst findITerm CLK] getNet]]
+            if {$driver eq "NULL" || [$driver getName] in $tried} {
+                continue
+            }
+            set master [[$driver getMaster] getName]
+            if {![llength [lmap pattern $leaf_patterns {expr {[string match $pattern $master] ? 1 : [continue]}}]]} {
+                continue
+            }
+            set buffer $driver
+            break
+        }
+        if {$buffer eq ""} {
+            break
+        }
+        lappend tried [$buffer getName]
+        set registers [leaf_registers $buffer]
+        if {![llength $registers]} {
+            puts "clock: [$buffer getName] clocks more than registers, left as it is"
+            continue
+        }
+        set enable {}
+        if {[leaf_input $buffer] eq "CLK"} {
+            set enable [get_pins "[$buffer getName]/GATE"]
+        }
+        set before [leaf_room $registers $setup_margin $hold_margins $enable]
+
+        # Weaker masters of the driver, then delay cells
+        set own [[$buffer getMaster] getName]
+        set ways {}
+        foreach ladder $ladders {
+            set weaker 0
+            foreach size $ladder {
+                if {$weaker} {
+                    lappend ways [list size $size]
+                }
+                if {$size eq $own} {
+                    set weaker 1
+                }
+            }
+        }
+        foreach master $masters {
+            lappend ways [list cell $master]
+        }
+        set chosen ""
+        foreach way $ways {
+            set room [try_leaf_delay $buffer $way $registers $setup_margin $hold_margins $slew_limit $enable]
+            if {![room_kept $room]} {
+                continue
+            }
+            if {$chosen eq "" || [leaf_balance $room] > [leaf_balance [lindex $chosen 1]]} {
+                set chosen [list $way $room]
+            }
+            if {[leaf_balance $room] >= 0} {
+                break
+            }
+        }
+        if {$chosen eq "" || [leaf_balance [lindex $chosen 1]] <= [leaf_balance $before]} {
+            puts "clock: [$buffer getName] has no room to move later ([format {need %.3f ns} [dict get $before need]])"
+            continue
+        }
+        lassign $chosen way room
+        lassign $way kind master
+        if {$kind eq "size"} {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            foreach term [$buffer getITerms] {
+                if {[$term getNet] ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
+                    lappend touched [$term getNet]
+                }
+            }
+            set name [$buffer getName]
+        } else {
+            set cell [insert_leaf_delay $buffer $master]
+            lappend touched [[$cell findITerm A] getNet] [[$cell findITerm X] getNet]
+            set name [$cell getName]
+        }
+        incr count
+        puts [format "clock: %s takes %s, %d registers: setup need %.3f to %.3f ns, room out %.3f, hold room %s" \
+            $name $master [llength $registers] [dict get $before need] [dict get $room need] \
+            [dict get $room setup_out] [join [lmap corner [dict keys $hold_margins] {format %.3f [dict get $room hold_$corner]}] /]]
+    }
+    return $touched
+}
+

@@ -10,6 +10,26 @@ set port1_spot_reach 40.0
 # A read clock's delay cell drives a long wire through this buffer beside it
 set clock_wire_buffer sky130_fd_sc_hd__clkbuf_8
 
+# Where an engine's gated registers are fed from another tap than the registers that launch into
+# them, the launch clock comes up to 0.6 ns late, and the adder paths miss setup with room on both
+# sides of the capture. Such a leaf's clock moves later by a weaker leaf buffer or clock gate, or one
+# of these delay cells in front of it, slowest last, for at most this many leaves.
+set late_leaf_choices {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set late_leaf_ladders {
+    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+        sky130_fd_sc_hd__clkbuf_1}
+    {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+}
+set late_leaf_drivers {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__sdlclkp_*}
+set late_leaf_limit 64
+
+# A register whose output slews slower than this at ss on a path that misses setup takes the next
+# drive of its kind
+set launch_slew_limit 0.40
+set launch_drive_steps [dict create sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_2 \
+    sky130_fd_sc_hd__sdfxtp_2 sky130_fd_sc_hd__sdfxtp_4]
+
 change_pass 1 {
     # Keep the SRAM read-data flops, clocked late on purpose, off the scan chains' ends, where they
     # would be port registers of the shift mode
@@ -93,6 +113,40 @@ change_pass 1 {
     lappend touched {*}[size_read_windows $read_buffer_choices $read_pad_choices slow $touchup_hold_margins]
 }
 
+# Mend the setup paths that still miss on the first pass's wires. A register that launches one over
+# a long wire with a slow output takes the next drive of its kind, up to twice, since the repair sizes
+# no registers; then the leaves that still miss are clocked later where they have the room, and the
+# scan data's hold behind them is restored.
+extract_corners pass1
+set figures(pass1) [measure pass1]
+if {[dict get $figures(pass1) setup] < $eco_setup_margin} {
+    change_pass 2 {
+        for {set round 0} {$round < 2} {incr round} {
+            set sized 0
+            foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
+                    -group_path_count 300 -endpoint_path_count 1] {
+                set register [get_property [get_property $path startpoint] instance]
+                if {$register eq "" || ![dict exists $launch_drive_steps [get_property $register ref_name]]} {
+                    continue
+                }
+                set output [get_pins -of_objects $register -filter "lib_pin_name == Q"]
+                if {[llength $output] != 1 || [get_property $output slew_max] < $launch_slew_limit} {
+                    continue
+                }
+                replace_cell $register [dict get $launch_drive_steps [get_property $register ref_name]]
+                incr sized
+            }
+            puts "touchup: $sized launching registers take a stronger drive"
+        }
+        lappend touched {*}[delay_late_leaves $eco_setup_margin $touchup_hold_margins $eco_clock_slew $late_leaf_choices \
+            $late_leaf_ladders $late_leaf_drivers $late_leaf_limit]
+        repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    }
+    set first_window_pass 3
+} else {
+    set first_window_pass 2
+}
+
 # Size the reads again on their new wires while a window misses its margins by more than the
 # tolerance below, up to three more passes: moved clock cells change the read flops' clock, and each
 # pass's new wires move the windows a little. The first of them also takes the clock nets that are
@@ -101,7 +155,7 @@ change_pass 1 {
 # strongest inverter already drives, stands at the middle of its loads. Antenna cells are no loads.
 set window_tolerance 0.002
 set clock_passes 0
-for {set pass 2} {$pass <= 4} {incr pass} {
+for {set pass $first_window_pass} {$pass < $first_window_pass + 3} {incr pass} {
     set previous [expr {$pass - 1}]
     extract_corners pass$previous
     set figures(pass$previous) [measure pass$previous]
