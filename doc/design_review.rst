@@ -1348,9 +1348,11 @@ synchronizer.
      - high
      - No reset clears the acknowledge synchronizer. The read data loads on
        the first edge of the synchronized acknowledge and ``reg_ack`` rises
-       on the next; the core reset only stops each of these (a single flop
-       decision on its own edge), ``port_request`` falls on the acknowledge
-       edge either way, and ``done`` follows ``reg_ack`` an edge later. A
+       on the next, and the core reset only stops each of these. A reset at
+       the load edge may split the 16 read-data bits, but then stops
+       ``reg_ack`` an edge later; at ``reg_ack``'s edge only that flop
+       samples it. ``port_request`` falls on the acknowledge edge either
+       way, and ``done`` follows ``reg_ack`` an edge later. A
        transfer whose acknowledge the reset stopped is captured again from
        the master's held request and performed after the reset. The
        handshake's state takes the register-port reset on an edge, so
@@ -1374,7 +1376,11 @@ synchronizer.
        and not while the core is in reset, which by then it is; the held
        transfer is read again after the reset. ``read_data`` keeps no
        reset, so that no core reset changes data that the ``reg_clk`` side
-       may be taking.
+       may be taking. A reset while the core's acknowledge is high can also
+       pulse the read gate's enable, since the request synchronizer and the
+       acknowledge clear by different paths, and reload ``read_data`` before
+       the ``reg_clk`` side has taken it; that data is never taken either.
      - ``make reg-reset-race`` (cut read: ``read_data`` races at the
-       core's load edge in both clock phases)
+       core's load edge in both clock phases; the enable pulse is left to
+       reasoning, since zero-delay simulation cannot make it)
 

@@ -159,10 +159,10 @@ The register port uses a four-phase handshake on ``reg_clk``:
 
 The block captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` on the first
 ``reg_clk`` edge that sees ``reg_req`` high, which starts the transfer. A
-transfer takes about eight ``reg_clk`` cycles from the request to the fall
-of the acknowledge: two synchronizer stages into ``clk``, one core cycle,
-two stages back, one edge on which the read data is taken, and one cycle
-each for the master's two edges.
+transfer takes about seven ``reg_clk`` cycles from the request to the fall
+of the acknowledge: the capture, one cycle for the request's synchronizer
+and the core, two synchronizer stages back, one edge on which the read data
+is taken, and one cycle each for the master's two edges.
 
 Registers
 ~~~~~~~~~
@@ -263,7 +263,10 @@ Colliding requests
        captured the request
      - The core performs it with the captured address and data, but no
        acknowledge reaches the master. The master must repeat the transfer
-       if it needs the answer.
+       if it needs the answer. A master that holds ``reg_req`` through the
+       reset repeats it in this way: the block takes the request again after
+       the release, and the core performs it a second time, with its own
+       acknowledge.
    * - Both resets asserted within one ``reg_clk`` cycle of each other
        during a transfer
      - Every register holds its reset value afterwards, whether or not

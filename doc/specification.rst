@@ -471,8 +471,10 @@ Minimum reset length
 Each reset must be held low for at least 200 ns, which is four ``reg_clk``
 cycles and 16 ``clk`` cycles, with both clocks running. The four
 ``reg_clk`` cycles let the register port withdraw or finish a transfer
-cut by the reset (two synchronizer stages each way, and the acknowledge
-synchronizer low again before the release), and the 16 ``clk``
+cut by the reset (two synchronizer stages each way). A core reset must also
+outlast an acknowledge already in the acknowledge synchronizer, which the
+block stops only while ``rst_n`` is low; a reset of under three
+``reg_clk`` cycles can let it through after the release, and the 16 ``clk``
 cycles cover the core's reset synchronizer and the request synchronizer
 with margin.
 

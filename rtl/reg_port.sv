@@ -20,10 +20,8 @@ module reg_port (
 );
 
   // Run the handshake
-  // port_request and done hold the state: idle (neither), busy (port_request)
-  // and done (done, until reg_req falls). Both take the register-port reset on
-  // an edge, and the acknowledge synchronizer has no reset, so start, take and
-  // finish change only at reg_clk edges.
+  // No reset clears port_request, done or the acknowledge synchronizer between
+  // edges, so start, take and finish change only at reg_clk edges.
   logic port_request;
   logic done;
   logic acknowledge_sync;
@@ -48,14 +46,9 @@ module reg_port (
     end
   end
 
-  // Raise reg_ack one edge after the read data is taken, unless the core is
-  // in reset. reg_ack is the only flop that takes this decision: port_request
-  // falls on finish either way, and done follows reg_ack an edge later. A
-  // transfer whose acknowledge a core reset stopped is still held by the
-  // master, so the block captures it again once the acknowledge synchronizer
-  // has fallen, and the core performs it after its reset. A register-port
-  // reset clears reg_ack at once; it feeds only the port and done, which that
-  // reset clears too.
+  // Raise reg_ack an edge after the read data, unless the core is in reset.
+  // Only this flop samples the core reset here, and done follows it an edge
+  // later; a stopped transfer is captured again from the held request.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
@@ -119,9 +112,6 @@ module reg_port (
   );
 
   // Synchronize the acknowledge
-  // No reset clears these flops: they follow the core's acknowledge, which a
-  // core reset clears at once and holds low, and acknowledge_held is the
-  // synchronized acknowledge one edge later.
   sync_2ff u_acknowledge_sync (
     .clk   (reg_clk),
     .rst_n (1'b1),
@@ -134,11 +124,8 @@ module reg_port (
   end
 
   // Return the read data
-  // Taken on the first edge of the synchronized acknowledge, one edge before
-  // reg_ack rises, unless the core is in reset. A core reset that stops the
-  // load stops reg_ack on the next edge too, so reg_ack never rises over read
-  // data that a reset cut. A register-port reset clears reg_rdata at once; it
-  // feeds only the port.
+  // A core reset that splits this load between bits also stops reg_ack on the
+  // next edge, as long as it lasts the four reg_clk cycles of the minimum.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_rdata <= '0;

@@ -79,17 +79,17 @@ reason = "no register holds more than 12 bits, so the register map ignores the u
 scheme = "synchroniser"
 from = ["u_reg_port.port_request", "u_reg_port.u_file.acknowledge"]
 gated_by = ["u_core_reset.stage2"]
-reason = "four-phase request and acknowledge, each through a two-flop synchronizer. port_request changes only at reg_clk edges, the register-port reset among them. The core's acknowledge is cleared at once by a core reset, and only the first stage of the acknowledge synchronizer takes it; that synchronizer has no reset. The request synchronizer takes the core reset with the rest of the clk domain"
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer. port_request changes only at reg_clk edges, the register-port reset's too; the core's acknowledge, which a core reset clears at once, reaches only the first stage of the acknowledge synchronizer, which has no reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
-reason = "address, write enable and data load only on the reg_clk edge that starts a transfer, whose enable comes from flops that change only at reg_clk edges under either reset; they hold until the acknowledge has fallen, and the core reads them only after its synchronized request has risen"
+reason = "address, write enable and data load on reg_clk edges where start is high, and start comes from flops that change only at edges. They then hold until the acknowledge has fallen (while reg_rst_n is low they may load again from the master's held lines), and the core reads them only after its synchronized request has risen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.u_file.read_data"]
-reason = "the core loads its read data with its acknowledge and holds it until the next transfer; the reg_clk side takes it on the first edge of the synchronized acknowledge, and not while the core is in reset, so data that a core reset cut while it loaded is never taken (make reg-reset-race)"
+reason = "the core loads its read data with its acknowledge and holds it until the next transfer. The reg_clk side takes it on the first edge of the synchronized acknowledge, and not while the core is in reset, so data that a core reset cut is never taken (make reg-reset-race)"
 
 # Resets
 [[crossing]]
@@ -108,7 +108,7 @@ reason = "the register-port reset asserts at once and is released through a two-
 scheme = "other"
 from = ["u_core_reset.stage2"]
 to = ["u_reg_port.reg_ack", "u_reg_port.reg_rdata"]
-reason = "the core reset clears no reg_clk flop: it only stops reg_rdata from loading and reg_ack from rising, two decisions on different edges, each taken by one flop (reg_rdata on the first edge of the synchronized acknowledge, reg_ack on the next). At assertion, a reset near the load edge stops reg_ack one period later, and one near reg_ack's edge finds the data loaded; port_request falls on the acknowledge edge either way and done follows reg_ack an edge later, so a stopped transfer is captured again from the master's held request and performed after the reset. At release the synchronized acknowledge is low, since the reset lasts four reg_clk cycles and holds the core's acknowledge low. The reset race bench (make reg-reset-race) splits every register that races at each edge of a cut transfer"
+reason = "the core reset clears no reg_clk flop. It stops reg_rdata's load and, an edge later, reg_ack's rise: a reset near the load edge may split the 16 bits but then stops reg_ack, and one near reg_ack's edge finds the data loaded, with reg_ack, the only flop that samples it there, resolving within a reg_clk period. port_request falls on the acknowledge edge either way, so a stopped transfer is captured again and performed after the reset. This needs the reset to outlast the acknowledge synchronizer, which the four reg_clk cycles of the minimum give; at release the synchronizer is low. Checked by make reg-reset-race"
 
 # Feed points: the met5 strap ends on the west and east edges, written by flow/final.tcl
 # (build/stabilizer/final/power_sources.toml) from the 3:2 outline

@@ -73,7 +73,7 @@ release = true
 name = "acknowledge_reset_race"
 patch = "tests/faults/acknowledge_reset_race.patch"
 command = "make reg-reset-race THREADS=4"
-says = "BIAS 0123 after a write acknowledged before the reset, expected 0000"
+says = "read 3 of 01 returned 0123, acknowledged after the reset, expected 0000"
 release = true
 
 [[fault]]

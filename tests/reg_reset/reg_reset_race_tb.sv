@@ -1,18 +1,4 @@
 // Reset race bench of the register port
-//
-// A reset that asserts close to a clock edge can reach the flops that sample that edge in
-// any order. This bench runs reg_port in lanes that see the same stimulus: lane a has the
-// core reset fall just after the chosen edge, lane b just before it, and each split lane
-// starts from lane b and takes, for each register whose value differs between a and b just
-// after the edge, the value of a, of b, or a mix of their bits. Every lane then finishes
-// its transfers, and each must end as the interface description allows: an acknowledge
-// that rose before the core reset (or on the edge it races) belongs to a transfer that the
-// reset then clears, and any other is the transfer performed after the reset; no
-// acknowledge rises while rst_n is low; every request is answered once, and every read
-// returns the register's value. The edges chosen are every clk and reg_clk edge of the
-// cut transfer.
-//
-// The register list (`STATE) is written by state_list.py from the RTL under test.
 
 `timescale 1ns/1ps
 
@@ -21,11 +7,13 @@ module race_lane (
   input  logic       reg_clk,
   input  logic       core_rst_n,
   input  logic       port_rst_n,
+  input  logic       master_rst_n,
   input  logic       go,
   input  int         scenario,
   input  int         lane,
   input  real        cut_fall,
   input  real        cut_rise,
+  input  bit         port_cut,
   output logic       finished,
   output int         errors
 );
@@ -72,7 +60,16 @@ module race_lane (
     ack_rise = $realtime;
     if (!core_rst_n && $realtime > cut_fall + 0.2 && $realtime < cut_rise)
       complain($sformatf("reg_ack rose %0.3f ns after rst_n fell, while it is low", $realtime - cut_fall));
+    if (!port_rst_n)
+      complain("reg_ack rose while reg_rst_n is low");
+    if (!reg_req && master_rst_n)
+      complain("reg_ack rose with no request");
   end
+
+  // Check the port's outputs while the register-port reset is low
+  always @(negedge reg_clk)
+    if (!port_rst_n && (reg_ack !== 1'b0 || reg_rdata !== 16'h0000))
+      complain($sformatf("reg_ack %b or reg_rdata %04h while reg_rst_n is low", reg_ack, reg_rdata));
 
   task automatic complain(input string text);
     errors++;
@@ -80,12 +77,16 @@ module race_lane (
       $display("RACE FAIL scenario %0d lane %0d: %s", scenario, lane, text);
   endtask
 
-  // One four-phase transfer: raise after an edge, wait for reg_ack, drop, wait for it to fall
+  // One four-phase transfer: raise after an edge, wait for reg_ack, hold the request for a number
+  // of edges, drop it, and wait for reg_ack to fall. A register-port reset aborts it: the master
+  // drops the request at once and waits for the release. Every lane's master takes lane b's
+  // reset, the earlier one, so that the masters stay alike and only the block sees the race.
   task automatic access(input bit write, input logic [5:0] address, input logic [15:0] data,
-                        output logic [15:0] rdata, output real rise);
+                        output logic [15:0] rdata, output real rise, output bit aborted, input int hold = 0);
     int waited;
     int acks_before;
     acks_before = acks;
+    aborted = 1'b0;
     @(posedge reg_clk);
     #1.0;
     reg_req = 1'b1;
@@ -93,9 +94,26 @@ module race_lane (
     reg_addr = address;
     reg_wdata = data;
     waited = 0;
-    while (reg_ack !== 1'b1 && waited < OP_TIMEOUT) begin
-      @(negedge reg_clk);
-      waited++;
+    fork
+      begin
+        while (reg_ack !== 1'b1 && waited < OP_TIMEOUT) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+      end
+      begin
+        wait (!master_rst_n);
+        aborted = 1'b1;
+        reg_req = 1'b0;
+      end
+    join_any
+    disable fork;
+    if (aborted) begin
+      rise = 0.0;
+      rdata = 16'hxxxx;
+      wait (master_rst_n);
+      repeat (2) @(posedge reg_clk);
+      return;
     end
     rdata = reg_rdata;
     rise = ack_rise;
@@ -103,7 +121,7 @@ module race_lane (
       complain($sformatf("no acknowledge for the %s of %02h", write ? "write" : "read", address));
     if (acks != acks_before + 1)
       complain($sformatf("%0d acknowledges for the %s of %02h", acks - acks_before, write ? "write" : "read", address));
-    @(posedge reg_clk);
+    repeat (hold + 1) @(posedge reg_clk);
     #1.0;
     reg_req = 1'b0;
     waited = 0;
@@ -115,17 +133,59 @@ module race_lane (
       complain("reg_ack did not fall after reg_req fell");
   endtask
 
-  // Scenario 0 cuts a write of BIAS, scenario 1 a read of it
+  // Scenarios 0 and 2 cut a write of BIAS, 1 and 3 a read of it, by the core reset (0, 1) or the
+  // register-port reset (2, 3); the write of GAIN0 after it holds its request three edges. A
+  // transfer that a register-port reset aborts is repeated once after the release.
+  localparam int OPS = 5;
   real cut_request;
   event cut_raised;
+  bit          op_write [OPS];
+  logic [5:0]  op_address [OPS];
+  logic [15:0] op_data [OPS];
+  logic [15:0] op_read [OPS];
+  real         op_ack [OPS];
+
+  task automatic run_op(input int index, input int hold = 0);
+    bit aborted;
+    access(op_write[index], op_address[index], op_data[index], op_read[index], op_ack[index], aborted, hold);
+    if (aborted)
+      access(op_write[index], op_address[index], op_data[index], op_read[index], op_ack[index], aborted, hold);
+    if (aborted)
+      complain($sformatf("transfer %0d aborted twice", index));
+  endtask
+
+  // Replay the acknowledged transfers in order, with the core reset clearing the registers where
+  // it fell: a read must return the register's value at its acknowledge
+  task automatic judge();
+    logic [15:0] bias_value;
+    logic [15:0] gain_value;
+    bit reset_done;
+    bias_value = '0;
+    gain_value = '0;
+    reset_done = port_cut;
+    for (int index = 0; index < OPS; index++) begin
+      if (!reset_done && op_ack[index] > cut_fall + 0.2) begin
+        if (op_ack[index] < cut_rise)
+          complain($sformatf("transfer %0d acknowledged %0.3f ns after rst_n fell, while it is low", index,
+                             op_ack[index] - cut_fall));
+        bias_value = '0;
+        gain_value = '0;
+        reset_done = 1'b1;
+      end
+      if (op_write[index]) begin
+        if (op_address[index] == ADDR_BIAS)
+          bias_value = op_data[index];
+        else
+          gain_value = op_data[index];
+      end else if (op_read[index] !== (op_address[index] == ADDR_BIAS ? bias_value : gain_value)) begin
+        complain($sformatf("read %0d of %02h returned %04h, acknowledged %s the reset, expected %04h", index,
+                           op_address[index], op_read[index], reset_done ? "after" : "before",
+                           op_address[index] == ADDR_BIAS ? bias_value : gain_value));
+      end
+    end
+  endtask
+
   initial begin
-    logic [15:0] value;
-    logic [15:0] bias_read;
-    logic [15:0] gain_read;
-    logic [15:0] cut_read;
-    real rise;
-    real cut_ack;
-    bit  before_reset;
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = '0;
@@ -135,36 +195,20 @@ module race_lane (
       errors = 0;
       acks = 0;
       @(posedge go);
-      if (scenario == 1)
-        access(1'b1, ADDR_BIAS, 16'h00ab, value, rise);
-      else
-        access(1'b1, ADDR_GAIN1, 16'h0011, value, rise);
+      op_write = '{1'b1, scenario % 2 == 0, 1'b1, 1'b0, 1'b0};
+      op_address = '{ADDR_BIAS, ADDR_BIAS, ADDR_GAIN0, ADDR_BIAS, ADDR_GAIN0};
+      op_data = '{16'h00ab, 16'h0123, 16'h0055, 16'h0000, 16'h0000};
+      run_op(0);
+
       // The cut transfer starts on a fixed edge, so that the reset can be placed before it
       repeat (12) @(posedge reg_clk);
       -> cut_raised;
       cut_request = $realtime;
-      access(scenario == 0, ADDR_BIAS, 16'h0123, cut_read, cut_ack);
-      access(1'b1, ADDR_GAIN0, 16'h0055, value, rise);
-      access(1'b0, ADDR_BIAS, 16'h0000, bias_read, rise);
-      access(1'b0, ADDR_GAIN0, 16'h0000, gain_read, rise);
-
-      // Judge the cut transfer by where its acknowledge rose
-      before_reset = cut_ack < cut_fall + 0.2;
-      if (!before_reset && cut_ack < cut_rise)
-        complain("the cut transfer's acknowledge rose while rst_n was low");
-      if (scenario == 0) begin
-        if (bias_read !== (before_reset ? 16'h0000 : 16'h0123))
-          complain($sformatf("BIAS %04h after a write acknowledged %s the reset, expected %04h", bias_read,
-                             before_reset ? "before" : "after", before_reset ? 16'h0000 : 16'h0123));
-      end else begin
-        if (cut_read !== (before_reset ? 16'h00ab : 16'h0000))
-          complain($sformatf("the cut read returned %04h, acknowledged %s the reset, expected %04h", cut_read,
-                             before_reset ? "before" : "after", before_reset ? 16'h00ab : 16'h0000));
-        if (bias_read !== 16'h0000)
-          complain($sformatf("BIAS %04h after the reset, expected 0000", bias_read));
-      end
-      if (gain_read !== 16'h0055)
-        complain($sformatf("GAIN0 %04h, expected 0055", gain_read));
+      run_op(1);
+      run_op(2, 3);
+      run_op(3);
+      run_op(4);
+      judge();
       finished = 1'b1;
       @(negedge go);
     end
@@ -179,8 +223,9 @@ module reg_reset_race_tb;
   localparam real CLK_PERIOD = 12.5;
   localparam real REG_PERIOD = 50.0;
   localparam real SKEW = 0.05;
-  // Released 1 ns after a clk edge, as the core's reset synchronizer releases it
-  localparam real RESET_NS = 251.0;
+  // Each reset is held for the 200 ns minimum and released 1 ns after the next edge of its clock,
+  // as its synchronizer releases it
+  localparam real RESET_NS = 200.0;
   localparam int MAX_GROUPS = 64;
 
   // +scenario=0 (write) or 1 (read); +phase_ns places reg_clk's rise after clk's
@@ -189,19 +234,26 @@ module reg_reset_race_tb;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic port_rst_n = 1'b0;
+  logic port_a = 1'b0;
+  logic port_b = 1'b0;
   logic rst_a = 1'b0;
   logic rst_b = 1'b0;
+  bit port_cut;
   logic go = 1'b0;
   real cut_fall_a;
   real cut_fall_b;
   real cut_rise;
 
+  // First rising edges of the clocks
+  localparam real CLK_FIRST = CLK_PERIOD / 2.0;
+  real REG_FIRST;
+
   initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
   initial begin
     if (!$value$plusargs("phase_ns=%f", phase))
       phase = 0.02;
-    #(CLK_PERIOD / 2.0 + phase);
+    REG_FIRST = CLK_FIRST + phase;
+    #(REG_FIRST);
     forever begin
       reg_clk = 1'b1;
       #(REG_PERIOD / 2.0);
@@ -215,10 +267,10 @@ module reg_reset_race_tb;
   logic [LANES-1:0] finished_c;
   int errors_c [LANES];
 
-  race_lane u_a (.clk, .reg_clk, .core_rst_n(rst_a), .port_rst_n, .go, .scenario, .lane(-1),
-                 .cut_fall(cut_fall_a), .cut_rise, .finished(finished_a), .errors(errors_a));
-  race_lane u_b (.clk, .reg_clk, .core_rst_n(rst_b), .port_rst_n, .go, .scenario, .lane(-2),
-                 .cut_fall(cut_fall_b), .cut_rise, .finished(finished_b), .errors(errors_b));
+  race_lane u_a (.clk, .reg_clk, .core_rst_n(rst_a), .port_rst_n(port_a), .master_rst_n(port_b), .go, .scenario, .lane(-1),
+                 .cut_fall(cut_fall_a), .cut_rise, .port_cut, .finished(finished_a), .errors(errors_a));
+  race_lane u_b (.clk, .reg_clk, .core_rst_n(rst_b), .port_rst_n(port_b), .master_rst_n(port_b), .go, .scenario, .lane(-2),
+                 .cut_fall(cut_fall_b), .cut_rise, .port_cut, .finished(finished_b), .errors(errors_b));
 
   // Registers that differ between a and b just after the edge, and how many ways each splits
   bit racing [MAX_GROUPS];
@@ -230,8 +282,8 @@ module reg_reset_race_tb;
   `define MIX_EVEN(width) {(width + 1) / 2 {2'b01}}
 
   for (genvar i = 0; i < LANES; i++) begin : g_c
-    race_lane u_lane (.clk, .reg_clk, .core_rst_n(rst_b), .port_rst_n, .go, .scenario, .lane(i),
-                      .cut_fall(cut_fall_b), .cut_rise, .finished(finished_c[i]), .errors(errors_c[i]));
+    race_lane u_lane (.clk, .reg_clk, .core_rst_n(rst_b), .port_rst_n(port_b), .master_rst_n(port_b), .go, .scenario, .lane(i),
+                      .cut_fall(cut_fall_b), .cut_rise, .port_cut, .finished(finished_c[i]), .errors(errors_c[i]));
 
     // Start each episode from lane b's state, so that the lanes run in step
     always @(align) begin
@@ -319,14 +371,16 @@ module reg_reset_race_tb;
     cut_fall_a = 1.0e9;
     cut_fall_b = 1.0e9;
     cut_rise = 0.0;
-    port_rst_n = 1'b0;
+    port_a = 1'b0;
+    port_b = 1'b0;
     rst_a = 1'b0;
     rst_b = 1'b0;
     go = 1'b0;
     repeat (6) @(posedge reg_clk);
     -> align;
     #1.0;
-    port_rst_n = 1'b1;
+    port_a = 1'b1;
+    port_b = 1'b1;
     rst_a = 1'b1;
     rst_b = 1'b1;
     repeat (2) @(posedge reg_clk);
@@ -339,13 +393,22 @@ module reg_reset_race_tb;
     edge_time = on_reg_clk ? base + REG_PERIOD * real'(index) : base - phase + CLK_PERIOD * real'(index);
     cut_fall_a = edge_time + SKEW;
     cut_fall_b = edge_time - SKEW;
-    cut_rise = edge_time + RESET_NS;
+    if (port_cut)
+      cut_rise = REG_FIRST + REG_PERIOD * $ceil((edge_time + RESET_NS - REG_FIRST) / REG_PERIOD) + 1.0;
+    else
+      cut_rise = CLK_FIRST + CLK_PERIOD * $ceil((edge_time + RESET_NS - CLK_FIRST) / CLK_PERIOD) + 1.0;
     #(edge_time - 2.0 * SKEW - $realtime);
     check_aligned(where);
     #(SKEW);
-    rst_b = 1'b0;
+    if (port_cut)
+      port_b = 1'b0;
+    else
+      rst_b = 1'b0;
     #(2.0 * SKEW);
-    rst_a = 1'b0;
+    if (port_cut)
+      port_a = 1'b0;
+    else
+      rst_a = 1'b0;
     #(SKEW);
     compare_lanes(groups, differing);
     combos = 1;
@@ -366,6 +429,8 @@ module reg_reset_race_tb;
     #(cut_rise - $realtime);
     rst_a = 1'b1;
     rst_b = 1'b1;
+    port_a = 1'b1;
+    port_b = 1'b1;
 
     // Every lane finishes its program and judges itself
     fork
@@ -391,15 +456,17 @@ module reg_reset_race_tb;
   initial begin
     if (!$value$plusargs("scenario=%d", scenario))
       scenario = 0;
+    port_cut = scenario >= 2;
     verbose = $test$plusargs("verbose");
     failures = 0;
     episodes = 0;
     raced = 0;
     splits = 0;
-    // The cut request is raised 51 ns after the base edge and acknowledged by about 350 ns
-    for (int k = 1; k <= 40; k++)
+    // The cut request is raised 51 ns after the base edge and acknowledged by about 350 ns, and
+    // the next one is held after its acknowledge until about 700 ns
+    for (int k = 1; k <= 56; k++)
       episode(1'b0, k);
-    for (int m = 1; m <= 10; m++)
+    for (int m = 1; m <= 14; m++)
       episode(1'b1, m);
     $display("race: scenario %0d, reg_clk %0.3f ns after clk: %0d edges, %0d with registers that race, %0d split lanes",
              scenario, phase, episodes, raced, splits);

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Run the register port's reset race bench on the RTL given.
-
-Lists the RTL's registers, then simulates the bench for a cut write and a cut read, with
-reg_clk's edges 20 ps after clk's and 3 ns after them. Passes only when every run prints
-RACE PASS and exits 0; a missing file, a simulator failure or a time-out fails.
-"""
+"""Reset race bench of the register port"""
 
 import argparse
 import os
@@ -17,7 +12,8 @@ ROOT = Path(__file__).resolve().parents[2]
 SIMULATE = ROOT / "tools" / "simulate.sh"
 BENCH = ROOT / "tests" / "reg_reset" / "reg_reset_race_tb.sv"
 STATE_LIST = ROOT / "tests" / "reg_reset" / "state_list.py"
-RUNS = [("write", 0, "0.02"), ("write", 0, "3.0"), ("read", 1, "0.02"), ("read", 1, "3.0")]
+CUTS = [("core_write", 0), ("core_read", 1), ("port_write", 2), ("port_read", 3)]
+RUNS = [(name, scenario, phase) for name, scenario in CUTS for phase in ("0.02", "3.0")]
 RUN_TIMEOUT = 600
 
 
@@ -53,7 +49,7 @@ def main():
 
     failed = 0
     for name, scenario, phase in RUNS:
-        label = f"cut {name}, reg_clk {phase} ns after clk"
+        label = f"{name.replace('_', ' reset cuts a ')}, reg_clk {phase} ns after clk"
         log_path = work / f"{name}_{phase}.log"
         start = time.monotonic()
         passed = False

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""List every register of the register port's RTL, for the reset race bench.
-
-Reads the RTL with Yosys (processes only, no optimisation), walks the hierarchy from
-reg_port, and writes one line per register: `STATE(path, width)`, where path is the
-register's variable relative to a reg_port instance. The bench expands the macro to
-compare, copy and mix registers between its instances. The list is built from the RTL
-under test at every run, so it holds whatever registers that RTL has.
-"""
+"""Register list of the register port for the reset race bench"""
 
 import argparse
 import json
