@@ -154,3 +154,23 @@ proc check_routed_rules {stage} {
         error "$stage: the routed design breaks the rules"
     }
 }
+
+# Worst slack of the paths to a set of pins
+proc pins_slack {kind pins corner} {
+    set worst 1e9
+    foreach pin $pins {
+        foreach path [find_timing_paths -to $pin -path_delay $kind -corner $corner] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+# Worst slack of the paths from a set of registers
+proc cells_slack_from {kind cells corner} {
+    set worst 1e9
+    foreach path [find_timing_paths -from $cells -path_delay $kind -corner $corner] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}

@@ -268,26 +268,6 @@ proc strengthen_clock_delay_cells {limit steps} {
     return $changed
 }
 
-# Worst slack of the paths to a set of pins
-proc pins_slack {kind pins corner} {
-    set worst 1e9
-    foreach pin $pins {
-        foreach path [find_timing_paths -to $pin -path_delay $kind -corner $corner] {
-            set worst [expr {min($worst, [get_property $path slack])}]
-        }
-    }
-    return $worst
-}
-
-# Worst slack of the paths from a set of registers
-proc cells_slack_from {kind cells corner} {
-    set worst 1e9
-    foreach path [find_timing_paths -from $cells -path_delay $kind -corner $corner] {
-        set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    return $worst
-}
-
 # The registers that a leaf buffer clocks, as timing cells, or none if it clocks anything else
 proc leaf_registers {buffer} {
     set names {}
@@ -304,17 +284,62 @@ proc leaf_registers {buffer} {
     return [get_cells $names]
 }
 
-# Room of a leaf: how far its registers' clock may move later, by setup out of them at the slow
-# corner and hold into them at each hold corner, and how much later it must move for setup into them.
-# A clock gate that drives the leaf adds its enable to the registers' data.
+# Room of a leaf: how much later its registers' clock must move for setup into them (data and
+# enables), and how far it may move by setup out of them at the slow corner and by hold and removal
+# into them at each hold corner (every input but the clock and the scan data, which the hold repair
+# after it restores). A clock gate that drives the leaf adds its enable.
 proc leaf_room {registers setup_margin hold_margins {enable {}}} {
-    set data [concat [get_pins -of_objects $registers -filter "lib_pin_name == D"] $enable]
+    set data [concat [get_pins -of_objects $registers -filter "lib_pin_name == D || lib_pin_name == DE"] $enable]
+    set inputs [concat [get_pins -of_objects $registers -filter "direction == input && lib_pin_name != CLK && lib_pin_name != SCD"] $enable]
     set room [dict create need [expr {$setup_margin - [pins_slack max $data slow]}] \
         setup_out [expr {[cells_slack_from max $registers slow] - $setup_margin}]]
     dict for {corner margin} $hold_margins {
-        dict set room hold_$corner [expr {[pins_slack min $data $corner] - $margin}]
+        dict set room hold_$corner [expr {[pins_slack min $inputs $corner] - $margin}]
     }
     return $room
+}
+
+# Whether a clock cell stands behind a delay cell within a few levels, as the read clocks do on
+# purpose
+proc behind_delay_cell {cell} {
+    for {set level 0} {$level < 6 && $cell ne "NULL"} {incr level} {
+        if {[string match *clkdlybuf* [[$cell getMaster] getName]]} {
+            return 1
+        }
+        set input [$cell findITerm [leaf_input $cell]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set cell [net_driver [$input getNet]]
+    }
+    return 0
+}
+
+# Whether a path starts and ends at registers of the same clock, the only kind that a leaf's delay
+# serves
+proc same_clock_path {path} {
+    set clocks {}
+    foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set cell [get_property $point instance]
+        if {$cell eq ""} {
+            return 0
+        }
+        set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+        if {![llength $clock_pin]} {
+            return 0
+        }
+        lappend clocks [lsort [lmap clock [get_property $clock_pin clocks] {get_name $clock}]]
+    }
+    return [expr {[llength [lindex $clocks 0]] && [lindex $clocks 0] eq [lindex $clocks 1]}]
+}
+
+# Whether a leaf's registers time against a port, where a clock moved later shifts the port's window
+proc on_port_path {registers} {
+    if {[llength [find_timing_paths -from $registers -to [all_outputs] -path_delay max]]} {
+        return 1
+    }
+    set data [get_pins -of_objects $registers -filter "lib_pin_name == D || lib_pin_name == DE"]
+    return [expr {[llength [find_timing_paths -from [all_inputs] -to $data -path_delay max]] > 0}]
 }
 
 # Whether a leaf keeps its hold room into it and its clock's slew
@@ -343,7 +368,7 @@ proc insert_leaf_delay {buffer master} {
     set pin [leaf_input $buffer]
     set input [[$buffer findITerm $pin] getNet]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$buffer getName]_late"]
-    set net [odb::dbNet_create $block "[$buffer getName]_late"]
+    set net [odb::dbNet_create $block "[$buffer getName]_late_net"]
     $net setSigType CLOCK
     [$buffer findITerm $pin] disconnect
     [$buffer findITerm $pin] connect $net
@@ -409,7 +434,7 @@ proc delay_late_leaves {setup_margin hold_margins slew_limit masters ladders lea
         set buffer ""
         foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
             set instance [get_property [get_property $path endpoint] instance]
-            if {$instance eq ""} {
+            if {$instance eq "" || ![same_clock_path $path]} {
                 continue
             }
             set inst [$block findInst [get_full_name $instance]]
@@ -434,6 +459,10 @@ proc delay_late_leaves {setup_margin hold_margins slew_limit masters ladders lea
         set registers [leaf_registers $buffer]
         if {![llength $registers]} {
             puts "clock: [$buffer getName] clocks more than registers, left as it is"
+            continue
+        }
+        if {[behind_delay_cell $buffer] || [on_port_path $registers]} {
+            puts "clock: [$buffer getName] is a read clock or clocks port registers, left as it is"
             continue
         }
         set enable {}
@@ -498,4 +527,3 @@ proc delay_late_leaves {setup_margin hold_margins slew_limit masters ladders lea
     }
     return $touched
 }
-

@@ -177,13 +177,13 @@ set eco_tap_splits 3
 set eco_tap_buffer sky130_fd_sc_hd__clkbuf_16
 
 # Closing ECO: all three corners timed at once on the extracted wires. The reads' hold window is
-# narrowest at tt, which sign-off judges with no margin, and the fast corner keeps 10 ps over the
-# 70 ps target; the flow's extraction read the worst read's hold within 3 ps of sign-off's at both
-# (run F). Port 1's clock gates drive the macros' far corner through this buffer, and the read clocks'
+# narrowest at tt, which sign-off judges with no margin, and the fast corner keeps 20 ps over the
+# 70 ps target, since the flow's extraction read the worst read's hold 9 ps over sign-off's at ff on
+# the layout of the register port's mend (3 ps in run F). Port 1's clock gates drive the macros' far corner through this buffer, and the read clocks'
 # delay cells that drive a slow net take the stronger drive of their kind.
 set touchup_corners {slow typical fast}
 set touchup_corner_extraction {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
-set touchup_hold_margins [dict create typical 0.03 fast 0.08]
+set touchup_hold_margins [dict create typical 0.03 fast 0.09]
 set touchup_tolerance 0.010
 set touchup_shuffle_reach 15.0
 set port1_clock_buffer sky130_fd_sc_hd__clkbuf_16

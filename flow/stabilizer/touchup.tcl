@@ -122,11 +122,12 @@ set figures(pass1) [measure pass1]
 if {[dict get $figures(pass1) setup] < $eco_setup_margin} {
     change_pass 2 {
         for {set round 0} {$round < 2} {incr round} {
-            set sized 0
+            set sized {}
             foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
                     -group_path_count 300 -endpoint_path_count 1] {
                 set register [get_property [get_property $path startpoint] instance]
-                if {$register eq "" || ![dict exists $launch_drive_steps [get_property $register ref_name]]} {
+                if {$register eq "" || [get_full_name $register] in $sized
+                        || ![dict exists $launch_drive_steps [get_property $register ref_name]]} {
                     continue
                 }
                 set output [get_pins -of_objects $register -filter "lib_pin_name == Q"]
@@ -134,13 +135,13 @@ if {[dict get $figures(pass1) setup] < $eco_setup_margin} {
                     continue
                 }
                 replace_cell $register [dict get $launch_drive_steps [get_property $register ref_name]]
-                incr sized
+                lappend sized [get_full_name $register]
             }
-            puts "touchup: $sized launching registers take a stronger drive"
+            puts "touchup: [llength $sized] launching registers take a stronger drive"
         }
         lappend touched {*}[delay_late_leaves $eco_setup_margin $touchup_hold_margins $eco_clock_slew $late_leaf_choices \
             $late_leaf_ladders $late_leaf_drivers $late_leaf_limit]
-        repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+        repair_timing -hold -hold_margin [dict get $touchup_hold_margins fast] -hold_missed_only
     }
     set first_window_pass 3
 } else {
