@@ -1384,3 +1384,69 @@ synchronizer.
        core's load edge in both clock phases; the enable pulse is left to
        reasoning, since zero-delay simulation cannot make it)
 
+Closing ECO of the register port's layout
+-----------------------------------------
+
+A reviewer who had no part in the closing ECO's second pass read the change,
+its log and the run record (runs L1 to L5 of ``runs/signoff_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case
+     - Severity
+     - Resolution
+     - Covered by
+   * - S-1
+     - The pass could pick a leaf behind the read clocks' delay cells, and
+       had weakened the leaf of the core's read data for a crossing path
+       whose constraint ignores clock latency.
+     - high
+     - Leaves behind a delay cell, and paths between clocks, are left alone.
+     - run L6; the pass's log
+   * - S-2
+     - Setup at 100 MHz (+7 ps) and hold at ff (+0.9 ps) stand on one
+       placement draw with almost no margin.
+     - high
+     - The reads' hold margin at ff rises to 90 ps (sign-off hold +0.081 ns
+       on L6). The setup margin stays 7 ps, and no second draw was run; both
+       are listed.
+     - run L6; the whole runs
+   * - S-3
+     - The hold room covered data pins and the gate's enable only, not
+       enables, removal or scan enables.
+     - medium
+     - Hold room at every input but the clock and the scan data.
+     - run L6
+   * - S-4
+     - Port registers could be moved.
+     - medium
+     - Leaves with registers on port paths are left alone.
+     - run L6; the clock checks
+   * - S-5
+     - The hold repair after the pass used another margin than its room check.
+     - medium
+     - Both use the closing ECO's fast margin.
+     - run L6
+   * - S-6
+     - Trials are judged on the wires extracted before the pass, and a trial
+       cell makes the timer estimate its parent net's wires; nothing
+       re-checks a moved leaf after the pass's own extraction.
+     - medium
+     - Not mended; the later passes re-extract and the sign-off judges the
+       result. Listed.
+     - the whole runs
+   * - S-7
+     - The pass adds skew on purpose, which the register spread item and the
+       specification's clock section did not say.
+     - medium
+     - Both say so now.
+     - ``signoff/pending``; specification, *Clocking*
+   * - S-8
+     - The netlist reader refused an inserted cell and its net of the same
+       name.
+     - high
+     - The net takes its own name.
+     - the whole runs
+

@@ -749,6 +749,15 @@ against the free registers on its placement estimate only, each tap's
 subtree has its own depth, and the ECO's slew repair adds about 0.1 ns
 (runs/clock_route_1_3.rst). The specification's target of 0.3 ns is not
 met and is on the pending list.
+
+The closing ECO then moves some leaves later on purpose. Where an engine's
+adder path misses setup because its launching registers sit on another tap
+than the capturing ones, the capturing leaf's buffer or clock gate takes a
+weaker drive or a delay cell in front of it, as far as the worse of setup
+into and out of its registers gains, while hold into them, the clock's
+slew and the port registers keep their margins. Read clocks and crossings
+are left alone. Up to 64 leaves move, by up to about 0.75 ns
+(runs/signoff_1_5.rst).
 The port budgets count from the mean clock arrival at the registers, so
 the registers on port paths must stay within 3% of the period or 500 ps of that mean, as
 sign-off allows with macros.

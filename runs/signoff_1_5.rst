@@ -145,8 +145,8 @@ check (``--only slack,electrical``, own ``--out``) gave the 100 MHz grade
 paths were adder paths inside the engines, from ``difference`` to
 ``partial`` and from ``partial`` to ``sad``. In ``g_engine[1]`` the launching
 registers sat on another clock tap than the capturing ones and were clocked
-0.63 ns later. The setup repair declined every move: "at this slack 1 % of
-the period is worth 1.9 % of area".
+0.63 ns later. The setup repair declined every move, pricing the area that
+each would add above the slack it gained.
 
 The closing ECO (``flow/stabilizer/touchup.tcl``) gained a second pass,
 judged at each step with sign-off's slack check on the routed, extracted
@@ -165,7 +165,7 @@ the thread count pinned at 8.
      - -0.356 ns
      - -0.284 ns, 13 endpoints
    * - trial
-     - setup repair in the ECO rounds at ``-area_per_period 10``
+     - setup repair in the ECO rounds with area priced lower
      - -0.328 ns (ECO rounds)
      - not run; not kept
    * - L2
@@ -204,3 +204,40 @@ splits the slack between the two stages. The flow's extraction reads these
 paths 0.07 to 0.15 ns worse than sign-off's, which is the margin that the
 pass aims for. On L5 the 80 MHz grade gave setup +0.312 ns, hold
 +0.071 ns, and the clock checks 16 of 16.
+
+A review of L5 found that the pass could pick a leaf behind the read clocks'
+delay cells (it had weakened the leaf of the core's read data, for a
+crossing path whose constraint ignores clock latency), that its hold room
+left out enables, removal and scan enables, that it could move port
+registers, and that the inserted cell and its net shared a name, which the
+whole sign-off's netlist reader refused. Run L6 (commit 85ba81a) leaves
+leaves behind delay cells, on port paths or on crossings alone, takes hold
+into a leaf at every input but the clock and the scan data, names the net
+apart, and raises the reads' hold margin at ff from 80 to 90 ps, since
+sign-off read the worst read's hold 9 ps under the flow on L5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 100 MHz setup at ss
+     - 80 MHz setup at ss
+     - Hold at ff
+     - Clocks
+   * - L5
+     - +0.007 ns
+     - +0.312 ns
+     - +0.071 ns
+     - 16 of 16 (80 MHz)
+   * - L6
+     - +0.007 ns
+     - +0.287 ns
+     - +0.081 ns
+     - 16 of 16 (100 MHz)
+
+Not checked on L5 and L6 apart from the whole runs below: a second
+placement draw (each run used the same placement, so the 7 ps of setup at
+100 MHz rests on one draw); the timing of each leaf after the pass's own
+extraction (the pass judges its trials on the wires extracted before it, and
+a trial cell makes the timer estimate the parent clock net's wires); the
+register spread, which the pass raises on purpose by up to 0.75 ns.
