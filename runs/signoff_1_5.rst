@@ -241,3 +241,39 @@ placement draw (each run used the same placement, so the 7 ps of setup at
 extraction (the pass judges its trials on the wires extracted before it, and
 a trial cell makes the timer estimate the parent clock net's wires); the
 register spread, which the pass raises on purpose by up to 0.75 ns.
+
+Runs R80 and R100: the layout of the mend on the release 1.5 views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build of run L6 (commit 85ba81a) was copied beside the project, its SRAM
+views replaced by those that ``sram/liberty.py`` writes from
+``sram/measured_1_5.json``, and each grade timed with ``signoff run
+--only timing`` (own ``--out``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz (R80)
+     - 100 MHz (R100)
+     - On release 1.4's views (run L6)
+   * - Setup at ss
+     - +0.172 ns (target +0.20: missed by 28 ps)
+     - +0.007 ns
+     - +0.287 ns / +0.007 ns
+   * - Hold at ff
+     - +0.084 ns
+     - +0.084 ns
+     - +0.081 ns
+
+The 100 MHz grade's worst path is the engine adder path of run L6 on both
+sets of views; at 80 MHz the SRAM reads set it.
+
+Recorded figures
+~~~~~~~~~~~~~~~~
+
+``signoff run CONFIG --only bench,size,timing,layout --record`` (own
+``--out``) wrote both grades' figures into ``runs/signoff.csv`` from the
+layout of run L6: synthesized cells 38,706, cell area 544,740 um2, wire
+length 3.14 m, power 108.9 mW (80 MHz) and 135.8 mW (100 MHz), setup
++0.287 and +0.007 ns, hold +0.081 ns; 17 items passed in each.
