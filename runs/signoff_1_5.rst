@@ -277,3 +277,104 @@ Recorded figures
 layout of run L6: synthesized cells 38,706, cell area 544,740 um2, wire
 length 3.14 m, power 108.9 mW (80 MHz) and 135.8 mW (100 MHz), setup
 +0.287 and +0.007 ns, hold +0.081 ns; 17 items passed in each.
+
+Runs W80 and W100: both grades' release bars on the layout of the mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-run SIGNOFF_GRADE=GRADE SIGNOFF_ARGS=--release THREADS=8``,
+W80 on commit 663e5f7 and W100 on commit 6957d36 (which changed only a
+record), one grade after the other, on the build of run L6 and the
+views that ``make handoff`` wrote from it (committed by ``make
+views-commit``). Each runs every check of the whole sign-off and the
+release bars.
+
+Run W80 (``signoff/stabilizer.toml``):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  grid         7 of 7 items passed, 44 s
+   PASS  bench        16 of 16 items passed, 47 s
+   PASS  macros       7 of 7 items passed, 85 s
+   PASS  placement    4 of 4 items passed, 114 s
+   PASS  crossings    8 of 8 items passed, 122 s
+   PASS  equiv        6 of 6 items passed, 138 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   PASS  antenna      1 of 1 items passed, 144 s
+   PASS  parasitics   3 of 3 items passed, 145 s
+   PASS  electrical   13 of 13 items passed, 146 s
+   PASS  slack        39 of 39 items passed, 149 s
+   PASS  corners      12 of 12 items passed, 150 s
+   PASS  exceptions   3 of 3 items passed, 283 s
+   PASS  constrained  19 of 19 items passed, 284 s
+   PASS  clocks       16 of 16 items passed, 284 s
+   PASS  sdc          21 of 21 items passed, 285 s
+   PASS  rtl          6 of 6 items passed, 285 s
+   PASS  routing      6 of 6 items passed, 436 s
+   PASS  mutants      2 of 2 items passed, 479 s
+   PASS  gatesim      24 of 24 items passed, 488 s
+   PASS  power        4 of 4 items passed, 494 s
+   PASS  ir           2 of 2 items passed, 543 s
+   PASS  lvs          10 of 10 items passed, 871 s
+   PASS  drc          3 of 3 items passed, 1231 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 116 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS stabilizer: 32 passed; not applicable: frozen, levels
+
+Run W100 (``signoff/stabilizer_100mhz.toml``):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  grid         7 of 7 items passed, 36 s
+   PASS  bench        16 of 16 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  macros       7 of 7 items passed, 72 s
+   PASS  placement    4 of 4 items passed, 101 s
+   PASS  crossings    8 of 8 items passed, 104 s
+   PASS  coverage     3 of 3 items passed, 113 s
+   PASS  antenna      1 of 1 items passed, 121 s
+   PASS  electrical   13 of 13 items passed, 125 s
+   PASS  equiv        6 of 6 items passed, 128 s
+   PASS  parasitics   3 of 3 items passed, 128 s
+   PASS  slack        39 of 39 items passed, 132 s
+   PASS  corners      12 of 12 items passed, 134 s
+   PASS  rtl          6 of 6 items passed, 232 s
+   PASS  constrained  19 of 19 items passed, 234 s
+   PASS  exceptions   3 of 3 items passed, 235 s
+   PASS  clocks       16 of 16 items passed, 235 s
+   PASS  sdc          21 of 21 items passed, 236 s
+   PASS  routing      6 of 6 items passed, 346 s
+   PASS  mutants      2 of 2 items passed, 384 s
+   PASS  gatesim      24 of 24 items passed, 397 s
+   PASS  power        4 of 4 items passed, 398 s
+   PASS  ir           2 of 2 items passed, 447 s
+   PASS  lvs          10 of 10 items passed, 692 s
+   PASS  drc          3 of 3 items passed, 1117 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS stabilizer_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both grades pass. The 80 MHz configuration's faults include the reset race
+bench's planted fault ``acknowledge_reset_race`` (9 of 9); the 100 MHz
+configuration lists no fault and no view of its own, as before. Figures
+(``report.json`` of each run): setup +0.287 and +0.007 ns at ss, hold
++0.081 ns at ff and +0.102 ns at tt, the SRAM clocks' low-phase items
++0.647 and +0.597 ns at ss at the nominal waveform, port skew 0.334 ns
+(func, 0.5 ns allowed) and 0.404 ns (shift, 1.5 ns), clock-pin slew at most
+114 ps, power 108.9 and 135.8 mW, static IR drop 0.51% and 0.64%, no DRC or
+router violation, LVS clean, mutants 96.7% and control 95.0%, coverage 100%
+of lines and 99.3% of branches.

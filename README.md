@@ -10,23 +10,24 @@ the upsampler while writing it back as the next field's reference. The
 block is one flat hard macro on sky130hd at 80 MHz or 100 MHz, with ten SAD engines
 and ten 256x32 SRAMs (eight for the field, two for the strip of old rows).
 
-**Status of release 1.5: the 80 MHz grade misses its setup target.** On
-the SRAM views of release 1.5 the release 1.4 layout times at +0.183 ns of
-setup at ss in both grades (an SRAM read of `u_field2`), 17 ps under the
-80 MHz grade's +0.20 ns target; hold at ff stays at +0.075 ns (target
-+0.07 ns). The sign-off's own slack items pass at both grades, but neither
-grade has been through the whole sign-off on the new views, and the one fix
-tried (the layout rebuilt for them) did not route (`runs/signoff_1_5.rst`,
-runs A and B and attempt 1; `signoff/pending`, `setup_80mhz_target`).
+**Status of release 1.5: on its own SRAM views the 80 MHz grade misses its
+setup target by 28 ps.** The layout of the register port's reset mend
+(commit 85ba81a) times at +0.172 ns of setup at ss on release 1.5's SRAM
+views, an SRAM read, against the 80 MHz grade's +0.20 ns target
+(`runs/signoff_1_5.rst`, run R80; `signoff/pending`,
+`setup_80mhz_target`). The flow and the sign-off still read release 1.4's
+SRAM views (`sram/measured.json`), on which the same layout gives
++0.287 ns at 80 MHz and +0.007 ns at 100 MHz (both grades SIGNOFF PASS with the release bars, runs W80 and W100).
 
-Release 1.5 measures the 256 x 32 SRAM macro again: at each grade's clock
-waveform, on back-to-back reads from every cell's contents, with the
-control nets' wire load and the word and bit lines' resistance, on a 4 x 4
-read grid with reads between its points, and against the whole netlist in
-restarted runs (`runs/sram_characterization_1_5.rst`). The views in
-`sram/measured_1_5.json` are bounds: the read takes 6.44 to 6.66 ns after the
-`clk0` fall at ss (release 1.4: 6.35 to 6.56 ns), and `dout0` changes no
-sooner than 3.84 ns after the next rise at ss and 1.35 ns at ff.
+Release 1.5 so far holds two changes. The register port no longer lets a
+reset split one decision between its flops: a core reset just before the
+acknowledge edge could repeat a write after the reset and lose the next
+one (finding C-1 of `doc/design_review.rst`; `runs/reg_reset_race.rst`).
+The RTL change needed a new layout, which the closing ECO closes at 100 MHz
+by moving late clock leaves (runs L1 to L6 of `runs/signoff_1_5.rst`). The
+256 x 32 SRAM macro was measured again on a checked basis
+(`runs/sram_characterization_1_5.rst`); its views stand in
+`sram/measured_1_5.json`, but the flow does not read them yet.
 
 Release 1.4, signed off at both grades on its own measured views, builds
 from commit fa1f3c7. One RTL, one layout and one GDS serve two speed grades
@@ -37,21 +38,44 @@ integration with the views in `views/` and the notes in
 
 ![Routed layout of the stabilizer](doc/images/stabilizer.png)
 
-(Picture: the layout of commit 72b9951, closed at 10 ns, release 1.4's.)
+(Picture: the layout of commit 85ba81a, the register port's mend, closed at
+10 ns.)
 
-## Release 1.5 on the release 1.4 layout
+## Release 1.5: the layout of the register port's mend
+
+Figures of the layout of commit 85ba81a (run L6 of `runs/signoff_1_5.rst`),
+from the release runs W80 and W100 (`make signoff-run
+SIGNOFF_ARGS=--release THREADS=8`, commits 663e5f7 and 6957d36); release 1.4's (run S, commit b1db4ac) in brackets.
+
+| Target | 80 MHz grade (`signoff/stabilizer.toml`) | 100 MHz grade (`signoff/stabilizer_100mhz.toml`) |
+|---|---|---|
+| Whole sign-off and release bars | **SIGNOFF PASS**, 32 passed: faults 9 of 9 (the reset race bench's among them), record 18 of 18 | **SIGNOFF PASS**, 30 passed |
+| Clock at `clk` | 12.5 ns, 50/50 | 10 ns, 38/62 |
+| Setup at ss | +0.287 ns (target at least +0.20: met) [+0.297] | **+0.007 ns**, an engine adder path, on one placement draw [+0.297] |
+| Hold at ff, and at tt | +0.081 ns (target at least +0.07: met) [+0.075]; +0.102 ns at tt [+0.100] | the same |
+| SRAM clock low phase, nominal waveform | +0.647 ns at ss [+0.664] | +0.597 ns at ss [+0.614] |
+| Port skew at ss | 0.334 ns against 0.5 ns (func), 0.404 ns against 1.5 ns (shift) [0.433] | the same |
+| Power on the workload | 108.9 mW (target at most 113): clock network 18.5, sequential 18.9, combinational 19.2, SRAMs 52.4, leakage 1.1 [111.3] | 135.8 mW [138.8] |
+| Static IR drop, at most 3% a rail | 0.51% [0.53%] | 0.64% [0.66%] |
+| DRC, LVS, router | clean | the same |
+| Coverage, mutants | lines 100%, branches 99.3%; mutants 96.7%, control 95.0% | the same |
+| On release 1.5's SRAM views (runs R80, R100) | **+0.172 ns** setup (target +0.20: **missed** by 28 ps), hold +0.084 ns | +0.007 ns, hold +0.084 ns |
+
+Shared by both grades: the 3:2 die of 2,127.48 x 1,418.32 um with ten
+macros at their places and all 163 signal pins at release 1.1's shapes,
+38,706 synthesized cells, 544,740 um2 of cells [561,711], 3.14 m of wire.
+The register port's reset race bench (`make reg-reset-race`) passes 8 of 8
+runs, and fails on the earlier register port (planted fault
+`acknowledge_reset_race`).
+
+## Release 1.5's SRAM views on the release 1.4 layout
 
 Runs A and B of `runs/signoff_1_5.rst` (`signoff run --only timing`, each
-grade in a folder of its own), on the views of the measurements file of
-commit c11845c (the same file is `sram/measured_1_5.json` since commit
-8d888d4) and the layout of release 1.4 (commit fa1f3c7's build).
-
-| Target | 80 MHz grade | 100 MHz grade |
-|---|---|---|
-| Setup at ss | **+0.183 ns** (target at least +0.20: **missed** by 17 ps), the `u_field2` read | +0.183 ns (release 1.4 +0.297) |
-| Hold at ff, at tt | +0.075 ns (target +0.07: met), a scan-data pin; +0.167 ns at tt | the same |
-| Pulse width at the SRAM clocks, nominal / worse phase | +0.664 / +0.414 ns at ss | +0.614 / +0.414 ns at ss |
-| Whole sign-off, release bars, power, IR drop | not run on the new views | not run |
+grade in a folder of its own) timed release 1.4's layout (commit fa1f3c7's
+build) on the views of `sram/measured_1_5.json`: setup +0.183 ns at ss in
+both grades (an SRAM read of `u_field2`), hold +0.075 ns at ff and
++0.167 ns at tt, and the pulse-width items at the SRAM clocks +0.664 and
++0.614 ns at ss at the nominal waveform.
 
 ## Targets and results of release 1.4
 
@@ -105,18 +129,40 @@ cannot finish on this netlist (below).
 
 ## Status
 
-Release 1.4 builds from commit fa1f3c7: both grades pass the whole
-sign-off (run S) and the release bars (runs T and U) on release 1.4's
-measured SRAM views, and `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of that commit rebuilt the same layout and views and passed both
-grades with the own checks 6 of 6 (run V). The main branch's flow still
-reads release 1.4's SRAM views (`sram/measured.json`), so a clean checkout
-builds release 1.4's layout; release 1.5's views stand beside them in
-`sram/measured_1_5.json`, since a placement on them stops the equivalence
-step's merge of clock-gate copies (`runs/signoff_1_5.rst`).
+The main branch builds the layout of the register port's mend. The build
+that the sign-off judged was made by `make final THREADS=8` with commit
+85ba81a's flow files, every stage from the floorplan on run again for them;
+a rebuild from a clean checkout was not run. Its figures above come from
+the release runs W80 and W100 of `runs/signoff_1_5.rst`, on commit
+663e5f7 (80 MHz) and 6957d36 (100 MHz; it changed only a record). Release 1.4
+builds from commit fa1f3c7: both grades passed the whole sign-off (run S)
+and the release bars (runs T and U) on release 1.4's measured SRAM views,
+and `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
+commit passed both grades (run V).
 
 Closed in release 1.5 so far:
 
+- The register port's resets: no reset clears, between clock edges, a flop
+  whose output reaches flops that it does not clear, other than through a
+  synchronizer's first stage. The core reset reaches the `reg_clk` side only
+  where it stops the read data's load and, an edge later, `reg_ack`; the
+  handshake's state takes the register-port reset on an edge (findings C-1
+  and C-2, R12 corrected). The reset race bench splits every register that
+  races at each edge of a cut transfer under either reset and passes 8 of 8
+  runs; the earlier register port fails it, in the sign-off's faults too.
+  The crossing entries of `signoff/block.toml` state what happens at
+  assertion and at release, and the sign-off's crossing check, run on the
+  earlier netlist without its reset entry, flags the path
+  (`runs/reg_reset_race.rst`).
+- The interface description's and the specification's rules that a reader
+  could not find or read one way: the `RESTART` race row, the latency with
+  slow input, the capture edge, both resets within one `reg_clk` cycle, the
+  sign of `BIAS`, pass-through fields in `STATUS`, a request held through
+  the register-port reset's release, a stopped `reg_clk`, and the register
+  port's resets.
+- The new layout at both grades: the closing ECO's second pass moves late
+  clock leaves and strengthens slow launches where the ECO rounds leave
+  setup missed (runs L1 to L6; review findings S-1 to S-8).
 - The SRAM read decks at each grade's waveform (80 MHz 6.5 ns high and
   6.0 ns low, 100 MHz 4.0 and 6.0 ns) on the back-to-back pair, from every
   cell's contents, each failing unless every storage node is on its rail
@@ -137,14 +183,20 @@ Closed in release 1.5 so far:
 
 Open in release 1.5:
 
-- **The 80 MHz setup target** (+0.183 ns against +0.20 ns at ss) on the
-  release 1.4 layout; the layout rebuilt for the new views missed setup by
-  1.99 ns at the global route and did not route (attempt 1), and a
-  placement on them stops the equivalence step's merge of clock-gate
-  copies, so the flow still reads release 1.4's views. Neither grade
-  has been through the whole sign-off, the release bars, `make signoff`
-  from a clean checkout or `make handoff` on the new views, and the power
-  at 80 and 100 MHz on them was not analysed.
+- **The 80 MHz setup target on release 1.5's SRAM views**: +0.172 ns
+  against +0.20 ns at ss on this layout (run R80; +0.183 ns on release 1.4's
+  layout), and the flow does not read those views yet, since a placement on
+  them stopped the equivalence step's merge of clock-gate copies and the
+  layout rebuilt for them did not route (attempt 1).
+- The 100 MHz grade's setup margin is 7 ps (+0.007 ns) on one placement
+  draw; the flow's own extraction reads -0.144 ns there, and no second draw
+  was run. The closing ECO judges its clock moves on the wires extracted
+  before them (finding S-6).
+- `make signoff` from a clean checkout was not run on this commit; CI's
+  `make ci` passed on a clean clone of it.
+- One control mutant survives in the register port (`port_request` stuck at
+  1 in `take`): it shows only with a register-port reset shorter than the
+  200 ns minimum.
 - The whole-netlist comparison lacks tt, the second segment at ff (the
   same-column t_min) and setup and hold (`sram_reduced_netlist`); the comparison
   ran without the control-net load. The simulator repeats a deck exactly at
@@ -154,7 +206,8 @@ Open in release 1.5:
   was 4.1 ps faster than after the grade's 4.0 ns at ss).
 - The whole-netlist profile was not taken alone at 1, 4 and 8 threads.
 - The sign-off's `sram_256x32` logic and arc checks stay `tool:` rows with
-  the measured rate (about 360 hours a corner for the logic check).
+  the measured rate (about 360 hours a corner for the logic check); they
+  were not run again for release 1.5's layout.
 
 Closed in release 1.4:
 
@@ -221,7 +274,8 @@ It runs the sign-off command's lock, bench, coverage and mutant checks on
 the sources, the flow through placement with its floorplan and placement
 checks, the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed design, and the four-state reset and scan shift
-checks, and the arithmetic units against their operators. `make signoff`
+checks, the arithmetic units against their operators, and the register
+port's reset race bench (`make reg-reset-race`, about a minute). `make signoff`
 rebuilds the layout and the hand-off views, runs the whole sign-off of both
 grades one after the other and every check of the project's own; `make
 handoff` writes the views alone, with a set of timing views and a
