@@ -61,3 +61,5 @@ read_attempt_3,2026-12-26,ba7c415 with the flow uncommitted,ECO (10 rounds),-0.4
 retime_1_5_80mhz,2026-12-26,a93a123 layout of fa1f3c7 with the release 1.5 SRAM views,sign-off timing only,0.183,0.00,0.075,,,,
 retime_1_5_100mhz,2026-12-26,a93a123 layout of fa1f3c7 with the release 1.5 SRAM views,sign-off timing only,0.183,0.00,0.075,,,,
 views_1_5_attempt_1,2026-12-26,a93a123 with provisional release 1.5 SRAM views,ECO (extraction refused 6922 faults),-1.992,-108.29,-0.224,,,,
+mend_layout_l6,2026-12-27,85ba81a,sign-off (release runs W80 and W100; extracted by sign-off),0.007,0.00,0.081,,0,49194,544745
+release_1_5_clean,2026-12-27,122d92b,make signoff from a clean checkout and --release,0.007,0.00,0.081,,0,49194,544745

@@ -378,3 +378,23 @@ configuration lists no fault and no view of its own, as before. Figures
 114 ps, power 108.9 and 135.8 mW, static IR drop 0.51% and 0.64%, no DRC or
 router violation, LVS clean, mutants 96.7% and control 95.0%, coverage 100%
 of lines and 99.3% of branches.
+
+Run V15: release bars from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a fresh clone of commit
+122d92b with an empty build folder: synthesis, the whole layout, the views
+and both grades' release runs, then the own checks. The final DEF had the
+same SHA-256 as run L6's and every view equalled the committed one; the
+whole target took 57 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS stabilizer: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS stabilizer_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: own checks 7 passed, 0 failed
+
+The own checks were the four-state reset check, the reset race bench, the
+scan shift, the clock checks, the floorplan check and both grades' view
+checks. ``.ci/run`` passed on a clean clone of commit 6957d36 with an empty
+HOME in 6 minutes 43 seconds.

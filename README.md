@@ -129,12 +129,13 @@ cannot finish on this netlist (below).
 
 ## Status
 
-The main branch builds the layout of the register port's mend. The build
-that the sign-off judged was made by `make final THREADS=8` with commit
-85ba81a's flow files, every stage from the floorplan on run again for them;
-a rebuild from a clean checkout was not run. Its figures above come from
-the release runs W80 and W100 of `runs/signoff_1_5.rst`, on commit
-663e5f7 (80 MHz) and 6957d36 (100 MHz; it changed only a record). Release 1.4
+The main branch builds the layout of the register port's mend. Its figures
+above come from the release runs W80 and W100 of `runs/signoff_1_5.rst`, on
+commits 663e5f7 (80 MHz) and 6957d36 (100 MHz; it changed only a record).
+`make signoff SIGNOFF_ARGS=--release THREADS=8` from a clean checkout of
+commit 122d92b rebuilt the same layout (the same DEF) and views in about
+10 minutes and passed both grades' release bars and the own checks 7 of 7
+in 57 minutes (run V15). Release 1.4
 builds from commit fa1f3c7: both grades passed the whole sign-off (run S)
 and the release bars (runs T and U) on release 1.4's measured SRAM views,
 and `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
@@ -192,8 +193,6 @@ Open in release 1.5:
   draw; the flow's own extraction reads -0.144 ns there, and no second draw
   was run. The closing ECO judges its clock moves on the wires extracted
   before them (finding S-6).
-- `make signoff` from a clean checkout was not run on this commit; CI's
-  `make ci` passed on a clean clone of it.
 - One control mutant survives in the register port (`port_request` stuck at
   1 in `take`): it shows only with a register-port reset shorter than the
   200 ns minimum.
