@@ -267,11 +267,13 @@ Colliding requests
        reset repeats it in this way: the block takes the request again after
        the release, and the core performs it a second time, with its own
        acknowledge.
-   * - Both resets asserted within one ``reg_clk`` cycle of each other
-       during a transfer
+   * - Both resets asserted during a transfer, one while the other is
+       still low
      - Every register holds its reset value afterwards, whether or not
        the core performed the transfer before the reset, and no
-       acknowledge reaches the master.
+       acknowledge reaches the master. Where the register-port reset
+       asserts less than one ``reg_clk`` cycle before ``rst_n`` rises, the
+       core may instead perform the transfer after its reset.
    * - Core reset while the upsampler stalls
      - The output FIFO is emptied and ``ups_valid`` falls. Beats not taken
        are lost with the rest of the field.

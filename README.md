@@ -157,7 +157,7 @@ Closed in release 1.5 so far:
   (`runs/reg_reset_race.rst`).
 - The interface description's and the specification's rules that a reader
   could not find or read one way: the `RESTART` race row, the latency with
-  slow input, the capture edge, both resets within one `reg_clk` cycle, the
+  slow input, the capture edge, overlapping resets, the
   sign of `BIAS`, pass-through fields in `STATUS`, a request held through
   the register-port reset's release, a stopped `reg_clk`, and the register
   port's resets.
