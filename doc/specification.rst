@@ -911,6 +911,21 @@ equal: first each tap's loads are halved three times and each eighth gets
 a buffer halfway to it, then, if a tap is still near the limit, every tap
 gets a copy beside it.
 
+Sign-off's extraction reads the longest clock wires slower than the
+flow's: on the layout of commit 9acbd73 it read the pins of nets that reach
+more than 200 um from their driver up to 19.5 ps slower at ss, against at
+most 10.7 ps for nets within 200 um, and one branch that the flow had left
+at 189 ps broke the limit at 202 ps. The closing ECO therefore holds a clock
+buffer's net that reaches farther than 200 um to 180 ps, before its setup
+pass: the buffer takes the next stronger cell of its kind, or, where it is
+already the strongest, a copy beside it takes the loads beyond the widest
+gap between them, so that each drives the wire to one group. A copy adds a
+load to the net above, so a net whose driver's input net has less than
+14 ps of room under its own aim is left as it is and named in the log.
+``make check-clocks-signoff-extraction`` runs the clock check again on the
+parasitics of the last whole sign-off run, since the sign-off command's own
+slew check holds clock pins only to the general limits.
+
 
 Arithmetic structures
 ---------------------

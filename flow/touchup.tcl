@@ -39,15 +39,17 @@ proc extract_corners {tag} {
 
 # Worst setup at the slow corner, hold at each corner, the limits and the slow clock nets
 proc measure {tag} {
-    global touchup_corners clock_slew_limit
+    global touchup_corners clock_slew_limit clock_long_margin clock_long_reach
     tee -variable limit_text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    set figures [dict create limits [regexp -all {VIOLATED} $limit_text] \
-        slow_clock_nets [llength [slow_clock_nets $clock_slew_limit]] setup [worst_slack -max -corner slow]]
+    set slow [llength [slow_clock_nets $clock_slew_limit]]
+    set figures [dict create limits [regexp -all {VIOLATED} $limit_text] slow_clock_nets $slow \
+        long_clock_nets [expr {[llength [slow_clock_nets $clock_slew_limit $clock_long_margin $clock_long_reach]] - $slow}] \
+        setup [worst_slack -max -corner slow]]
     foreach corner $touchup_corners {
         dict set figures hold_$corner [worst_slack -min -corner $corner]
     }
-    puts [format "touchup: %s: %d limit violations, %d clock nets over the limit, setup %.3f ns, hold %s" $tag \
-        [dict get $figures limits] [dict get $figures slow_clock_nets] [dict get $figures setup] \
+    puts [format "touchup: %s: %d limit violations, %d clock nets over the limit and %d far-reaching ones over their lower limit, setup %.3f ns, hold %s" \
+        $tag [dict get $figures limits] [dict get $figures slow_clock_nets] [dict get $figures long_clock_nets] [dict get $figures setup] \
         [join [lmap corner $touchup_corners {format "%s %.3f" $corner [dict get $figures hold_$corner]}] {, }]]
     return $figures
 }
@@ -152,8 +154,9 @@ foreach corner $touchup_corners {
         error "touchup: the layout misses hold at $corner"
     }
 }
-if {[dict get $figures(final) limits] || [dict get $figures(final) slow_clock_nets] || [dict get $figures(final) setup] < 0} {
-    puts "touchup: WARNING: the layout hands on [dict get $figures(final) limits] limit violations, [dict get $figures(final) slow_clock_nets] clock nets over the limit and setup of [format %.3f [dict get $figures(final) setup]] ns"
+if {[dict get $figures(final) limits] || [dict get $figures(final) slow_clock_nets] || [dict get $figures(final) long_clock_nets]
+        || [dict get $figures(final) setup] < 0} {
+    puts "touchup: WARNING: the layout hands on [dict get $figures(final) limits] limit violations, [dict get $figures(final) slow_clock_nets] clock nets over the limit, [dict get $figures(final) long_clock_nets] far-reaching ones over their lower limit and setup of [format %.3f [dict get $figures(final) setup]] ns"
 }
 check_routed_rules touchup
 check_endpoints

@@ -116,8 +116,33 @@ proc check_buffer_tree {port max_fanout} {
     puts "checks: $port reaches $loads pins through $repeaters buffers and inverters, at most $max_fanout a net"
 }
 
-# The clock nets whose pins switch slower than a limit, each with its driver and worst slew
-proc slow_clock_nets {limit} {
+# How far a net's farthest input pin lies from its driver's pin, along x and y, in database units
+proc net_extent {net} {
+    set driver_xy {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver_xy [lrange [$term getAvgXY] 1 2]
+        }
+    }
+    set extent 0
+    if {![llength $driver_xy]} {
+        return $extent
+    }
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lassign [$term getAvgXY] found x y
+            if {$found} {
+                set extent [expr {max($extent, abs($x - [lindex $driver_xy 0]) + abs($y - [lindex $driver_xy 1]))}]
+            }
+        }
+    }
+    return $extent
+}
+
+# The clock nets whose pins switch slower than a limit, each with its driver and worst slew. A net
+# that reaches farther than long_reach (um) from its driver is held to the limit less long_margin (ns).
+proc slow_clock_nets {limit {long_margin 0.0} {long_reach 0.0}} {
+    set reach [ord::microns_to_dbu $long_reach]
     set slow {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -135,7 +160,7 @@ proc slow_clock_nets {limit} {
                 set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
             }
         }
-        if {$worst > $limit} {
+        if {$worst > ($long_margin > 0 && [net_extent $net] > $reach ? $limit - $long_margin : $limit)} {
             lappend slow [list $net $driver $worst]
         }
     }

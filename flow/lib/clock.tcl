@@ -98,6 +98,110 @@ proc repair_slow_clock_nets {limit steps} {
 }
 set ::clock_copies 0
 
+# The worst slew of a net's input pins
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+        }
+    }
+    return $worst
+}
+
+# Bring the clock buffers' nets that reach farther than a reach (um) under a limit less a margin
+# (ns): a buffer takes the next stronger cell of its kind, and the strongest is copied beside it, fed
+# from the same net, the copy taking the loads beyond the widest gap between them along the longer
+# side of their box, so that each drives the wire to one group and no branch gets deeper. Each copy
+# adds a load to the net above, which must keep room for it under its own aim (aim, less the margin
+# where that net reaches far too): a copy costs it cost (ns) of slew, a stronger cell half as much,
+# and a net without the room is left as it is. Antenna cells are no loads, and the placed trunk is
+# left as it is. Returns the nets whose pins changed.
+proc split_long_clock_nets {limit aim margin reach steps cost} {
+    set block [ord::get_db_block]
+    set reach_dbu [ord::microns_to_dbu $reach]
+    set touched {}
+    set stronger 0
+    set copied 0
+    set no_room 0
+    set number 0
+    set spent [dict create]
+    foreach entry [slow_clock_nets $limit $margin $reach] {
+        lassign $entry net driver worst
+        set extent [net_extent $net]
+        if {$driver eq "" || [$net isDoNotTouch] || $extent <= $reach_dbu
+                || ![string match *clkbuf* [[$driver getMaster] getName]] || [$driver getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set input_net [[$driver findITerm A] getNet]
+        if {$input_net eq "NULL" || [$input_net isDoNotTouch]} {
+            continue
+        }
+        set master [$driver getMaster]
+        set step_cost [expr {[dict exists $steps [$master getName]] ? $cost / 2.0 : $cost}]
+        set input_aim [expr {[net_extent $input_net] > $reach_dbu ? $aim - $margin : $aim}]
+        set input_slew [expr {[net_worst_slew $input_net] + ([dict exists $spent $input_net] ? [dict get $spent $input_net] : 0.0)}]
+        if {$input_slew + $step_cost > $input_aim} {
+            puts [format "clock: %s reaches %.0f um at %.0f ps, left as it is: its input net %s has no room (%.0f ps of %.0f)" \
+                [$net getName] [ord::dbu_to_microns $extent] [expr {$worst * 1000}] [$input_net getName] \
+                [expr {$input_slew * 1000}] [expr {$input_aim * 1000}]]
+            incr no_room
+            continue
+        }
+        dict incr spent $input_net 0
+        dict set spent $input_net [expr {[dict get $spent $input_net] + $step_cost}]
+        if {[dict exists $steps [$master getName]]} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $steps [$master getName]]]
+            lappend touched $net $input_net
+            incr stronger
+            continue
+        }
+        set loads [lmap place [load_places $net] {
+            expr {[string match -nocase ant* [[[lindex $place 0] getInst] getName]] ? [continue] : $place}
+        }]
+        if {[llength $loads] < 2} {
+            continue
+        }
+        # Cut the loads, in order along the longer side of their box, at the widest gap
+        set xs [lmap place $loads {lindex $place 1}]
+        set ys [lmap place $loads {lindex $place 2}]
+        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $index $loads]
+        set cut 1
+        set widest -1
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set gap [expr {[lindex $sorted $i $index] - [lindex $sorted $i-1 $index]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $i
+            }
+        }
+        set moved [lrange $sorted $cut end]
+        while {[$block findInst "[$driver getName]_long[incr number]"] ne "NULL"} {}
+        set copy [odb::dbInst_create $block $master "[$driver getName]_long$number"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_long$number"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm X] connect $copy_net
+        foreach load $moved {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $copy_net
+        }
+        lassign [$driver getLocation] x y
+        $copy setLocation [expr {$x + [$master getWidth]}] $y
+        $copy setPlacementStatus PLACED
+        lappend touched $net $input_net $copy_net
+        incr copied
+        puts [format "clock: %s reaches %.0f um at %.0f ps; %s takes %d of its %d loads" [$net getName] \
+            [ord::dbu_to_microns $extent] [expr {$worst * 1000}] [$copy getName] [llength $moved] [llength $loads]]
+    }
+    puts "clock: far-reaching clock nets over [expr {round(($limit - $margin) * 1000)}] ps: $stronger buffers made stronger, $copied copied, $no_room left without room above"
+    return [lsort -unique $touched]
+}
+
 # Put a level of buffers under every tap: each tap's loads are halved by place a given number of
 # times, and each part gets a buffer halfway from the tap to its centre, so that no tap drives a wire
 # across its region. Every tap gets the same number of buffers, so the taps stay balanced.

@@ -172,6 +172,16 @@ set eco_setup_margin 0.20
 # buffers of a new level.
 set eco_clock_slew 0.19
 set clock_slew_limit 0.20
+# The closing ECO holds a clock net whose loads reach farther than 200 um from its driver 20 ps
+# lower. On the layout of commit 9acbd73, sign-off's extraction read the pins of such nets at ss up
+# to 19.5 ps slower than the flow's, and one branch, left at 189 ps, at 202 ps; the pins of nets
+# within 200 um of their driver read at most 10.7 ps slower, and at most 7 ps where the flow read
+# over 180 ps (make compare-clock-extraction).
+set clock_long_reach 200
+set clock_long_margin 0.020
+# Slew that a copy of a clock buffer adds to the net above it: on that layout's closing ECO, two
+# copies of clkbuf_16 raised clknet_clock_split_3 from 184.7 to 211.5 ps
+set clock_copy_cost 0.014
 set eco_tap_slew 0.16
 set eco_tap_splits 3
 set eco_tap_buffer sky130_fd_sc_hd__clkbuf_16

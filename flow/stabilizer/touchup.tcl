@@ -31,6 +31,11 @@ set launch_drive_steps [dict create sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__s
     sky130_fd_sc_hd__sdfxtp_2 sky130_fd_sc_hd__sdfxtp_4]
 
 change_pass 1 {
+    # The clock buffers' nets that reach far and are over the lower limit of such nets, ahead of the
+    # setup pass, which moves clock leaves on the tree that these changes leave
+    lappend touched {*}[split_long_clock_nets $clock_slew_limit $eco_clock_slew $clock_long_margin $clock_long_reach \
+        $clock_driver_steps $clock_copy_cost]
+
     # Keep the SRAM read-data flops, clocked late on purpose, off the scan chains' ends, where they
     # would be port registers of the shift mode
     foreach {clock chains} $scan_plan {
