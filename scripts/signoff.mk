@@ -11,13 +11,16 @@ SIGNOFF_MODES = func func_100mhz shift
 # the functional mode is checked with each grade's constraints
 CLOCK_LAYOUT ?= $(FINAL_LAYOUT)
 
+CLOCK_SPEF ?=
+CLOCK_LOG_TAG ?= check_clocks
+
 check-clocks:
 	@mkdir -p $(BUILD)/logs
 	@passed=0; failed=0; \
 	for mode in $(SIGNOFF_MODES); do \
 	    for corner in $(SIGNOFF_CORNERS); do \
-	        if CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(call layout,scripts/check_clocks.tcl) \
-	            2>&1 | tee $(BUILD)/logs/check_clocks_$${mode}_$$corner.log; then \
+	        if CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF=$(CLOCK_SPEF) \
+	            $(call layout,scripts/check_clocks.tcl) 2>&1 | tee $(BUILD)/logs/$(CLOCK_LOG_TAG)_$${mode}_$$corner.log; then \
 	            passed=$$((passed + 1)); \
 	        else \
 	            failed=$$((failed + 1)); \
@@ -26,6 +29,38 @@ check-clocks:
 	done; \
 	echo "check-clocks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The same clock check on sign-off's own extraction of the layout, which reads some clock wires
+# slower than the flow's extraction does; sign-off's slew check holds clock pins only to the
+# Liberty and general limits, so this is the check of the SDC's clock-path limit on its parasitics.
+# It reads the parasitics of the last whole sign-off run of the 80 MHz grade, and fails without them.
+SIGNOFF_PARASITICS ?= build/signoff/$(BLOCK)/parasitics
+
+.PHONY: check-clocks-signoff-extraction
+
+check-clocks-signoff-extraction:
+	@for corner in $(SIGNOFF_CORNERS); do \
+	    test -s $(SIGNOFF_PARASITICS)/$$corner.spef || \
+	        { echo "check-clocks-signoff-extraction: cannot run, $(SIGNOFF_PARASITICS)/$$corner.spef is missing"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory check-clocks CLOCK_SPEF=$(SIGNOFF_PARASITICS)/CORNER.spef CLOCK_LOG_TAG=check_clocks_signoff
+
+# Compare the clock pins' slew at ss on the flow's extraction with that on sign-off's, for the final
+# layout, after a whole sign-off run of the 80 MHz grade
+CLOCK_COMPARE_DIR = $(BUILD)/reports/clock_extraction
+
+.PHONY: compare-clock-extraction
+
+compare-clock-extraction:
+	@test -s $(SIGNOFF_PARASITICS)/ss_100C_1v60.spef || \
+	    { echo "compare-clock-extraction: cannot run, $(SIGNOFF_PARASITICS)/ss_100C_1v60.spef is missing"; exit 1; }
+	@mkdir -p $(CLOCK_COMPARE_DIR)
+	CLOCK_LAYOUT=$(FINAL)/$(BLOCK).odb CLOCK_SPEF=$(FINAL)/$(BLOCK)_ss_100C_1v60.spef CLOCK_PINS_OUT=$(CLOCK_COMPARE_DIR)/flow.txt \
+	    $(call layout,scripts/clock_pin_slews.tcl)
+	CLOCK_LAYOUT=$(FINAL)/$(BLOCK).odb CLOCK_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef CLOCK_PINS_OUT=$(CLOCK_COMPARE_DIR)/signoff.txt \
+	    $(call layout,scripts/clock_pin_slews.tcl)
+	python3 scripts/compare_clock_slews.py $(CLOCK_COMPARE_DIR)/flow.txt $(CLOCK_COMPARE_DIR)/signoff.txt \
+	    --source "the layout of commit $$(git rev-parse --short HEAD)" | tee $(CLOCK_COMPARE_DIR)/comparison.txt
 
 # Measure the core clock after every layout stage at the slow corner, on a global-route estimate and,
 # where the flow extracted the wires, on the extracted parasitics too
@@ -89,7 +124,8 @@ include scripts/views.mk
 # Run the project's own checks on the final layout and netlist, each one also after a failure. The
 # clock check covers both grades' functional constraints, and the views are checked against each
 # grade's functional SDC.
-OWN_CHECKS = reset-xcheck reg-reset-race scan-shift check-clocks check-floorplan check-views check-views-100mhz
+OWN_CHECKS = reset-xcheck reg-reset-race scan-shift check-clocks check-clocks-signoff-extraction check-floorplan check-views \
+    check-views-100mhz
 OWN_RESULT = $(BUILD)/logs/own_checks.txt
 
 .PHONY: check-views-100mhz
