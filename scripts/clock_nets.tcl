@@ -18,15 +18,9 @@ foreach name {CLOCK_LAYOUT CLOCK_NETS_REPORT} {
     }
 }
 set corner ss_100C_1v60
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
-read_liberty [dict get $sram_libs $corner]
-read_db $::env(CLOCK_LAYOUT)
-set ::clock_tree_built 1
-read_sdc [file join $flow_root constraints func.sdc]
-set_propagated_clock [all_clocks]
+set script_tag clock-nets
+source [file join $flow_root scripts script_inputs.tcl]
+read_slow_layout $::env(CLOCK_LAYOUT)
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {

@@ -7,33 +7,18 @@
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 set flow_block $::env(FLOW_BLOCK)
 source [file join $flow_root flow $flow_block setup.tcl]
-source [file join $flow_root flow lib checks.tcl]
+set script_tag clock-pin-slews
+source [file join $flow_root scripts script_inputs.tcl]
 set_thread_count $::env(THREADS)
 cd $flow_root
 
-foreach name {CLOCK_LAYOUT CLOCK_SPEF CLOCK_PINS_OUT} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "clock-pin-slews: cannot run, $name is not set"
-        exit 2
-    }
+set layout [input_file CLOCK_LAYOUT]
+set spef [input_file CLOCK_SPEF]
+if {![info exists ::env(CLOCK_PINS_OUT)] || $::env(CLOCK_PINS_OUT) eq ""} {
+    stop "CLOCK_PINS_OUT is not set"
 }
-foreach path [list $::env(CLOCK_LAYOUT) $::env(CLOCK_SPEF)] {
-    if {![file readable $path]} {
-        puts "clock-pin-slews: cannot run, $path is missing"
-        exit 2
-    }
-}
-set corner ss_100C_1v60
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
-read_liberty [dict get $sram_libs $corner]
-read_db $::env(CLOCK_LAYOUT)
-set ::clock_tree_built 1
-read_sdc [file join $flow_root constraints func.sdc]
-set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_SPEF)
+read_slow_layout $layout
+read_spef $spef
 
 set channel [open $::env(CLOCK_PINS_OUT) w]
 set count 0

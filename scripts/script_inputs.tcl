@@ -18,3 +18,18 @@ proc input_file {name} {
     }
     return $path
 }
+
+# Read a layout with the slow corner's libraries and the functional constraints, the trees built
+proc read_slow_layout {layout} {
+    global tech_lef cell_lef sram_lef cell_lib_dir sram_libs flow_root
+    set corner ss_100C_1v60
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
+    read_liberty [dict get $sram_libs $corner]
+    read_db $layout
+    set ::clock_tree_built 1
+    read_sdc [file join $flow_root constraints func.sdc]
+    set_propagated_clock [all_clocks]
+}

@@ -98,6 +98,32 @@ proc repair_slow_clock_nets {limit steps} {
 }
 set ::clock_copies 0
 
+# Stand a copy of a clock driver beside it, fed from the driver's input net, with a new clock net on
+# its output pin that takes the given loads ({term x y} each). The copy and its net take the driver's
+# and its net's names with a suffix. Returns the new net.
+proc copy_clock_driver {inst input_pin output_pin loads suffix} {
+    set block [ord::get_db_block]
+    set master [$inst getMaster]
+    set net [[$inst findITerm $output_pin] getNet]
+    set copy [odb::dbInst_create $block $master [$inst getName]$suffix]
+    set copy_net [odb::dbNet_create $block [$net getName]$suffix]
+    $copy_net setSigType CLOCK
+    set input_net [[$inst findITerm $input_pin] getNet]
+    set held [$input_net isDoNotTouch]
+    $input_net setDoNotTouch 0
+    [$copy findITerm $input_pin] connect $input_net
+    $input_net setDoNotTouch $held
+    [$copy findITerm $output_pin] connect $copy_net
+    foreach load $loads {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $copy_net
+    }
+    lassign [$inst getLocation] x y
+    $copy setLocation [expr {$x + [$master getWidth]}] $y
+    $copy setPlacementStatus PLACED
+    return $copy_net
+}
+
 # The worst slew of a net's input pins
 proc net_worst_slew {net} {
     set worst 0.0
@@ -181,22 +207,11 @@ proc split_long_clock_nets {limit aim margin reach steps cost} {
         }
         set moved [lrange $sorted $cut end]
         while {[$block findInst "[$driver getName]_long[incr number]"] ne "NULL"} {}
-        set copy [odb::dbInst_create $block $master "[$driver getName]_long$number"]
-        set copy_net [odb::dbNet_create $block "[$net getName]_long$number"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input_net
-        [$copy findITerm X] connect $copy_net
-        foreach load $moved {
-            [lindex $load 0] disconnect
-            [lindex $load 0] connect $copy_net
-        }
-        lassign [$driver getLocation] x y
-        $copy setLocation [expr {$x + [$master getWidth]}] $y
-        $copy setPlacementStatus PLACED
+        set copy_net [copy_clock_driver $driver A X $moved _long$number]
         lappend touched $net $input_net $copy_net
         incr copied
         puts [format "clock: %s reaches %.0f um at %.0f ps; %s takes %d of its %d loads" [$net getName] \
-            [ord::dbu_to_microns $extent] [expr {$worst * 1000}] [$copy getName] [llength $moved] [llength $loads]]
+            [ord::dbu_to_microns $extent] [expr {$worst * 1000}] "[$driver getName]_long$number" [llength $moved] [llength $loads]]
     }
     puts "clock: far-reaching clock nets over [expr {round(($limit - $margin) * 1000)}] ps: $stronger buffers made stronger, $copied copied, $no_room left without room above"
     return [lsort -unique $touched]
@@ -262,26 +277,12 @@ proc copy_every_tap {tap_pattern} {
         if {![string match $tap_pattern [$inst getName]]} {
             continue
         }
-        set master [$inst getMaster]
         set net [[$inst findITerm Y] getNet]
         set loads [load_places $net]
         lassign [halve_by_location $loads 1] kept moved
         set number [incr ::clock_copies]
-        set copy [odb::dbInst_create $block $master [$inst getName]_copy$number]
-        set copy_net [odb::dbNet_create $block [$net getName]_copy$number]
-        $copy_net setSigType CLOCK
+        copy_clock_driver $inst A Y $moved _copy$number
         set input_net [[$inst findITerm A] getNet]
-        $input_net setDoNotTouch 0
-        [$copy findITerm A] connect $input_net
-        $input_net setDoNotTouch 1
-        [$copy findITerm Y] connect $copy_net
-        foreach load $moved {
-            [lindex $load 0] disconnect
-            [lindex $load 0] connect $copy_net
-        }
-        lassign [$inst getLocation] x y
-        $copy setLocation [expr {$x + [$master getWidth]}] $y
-        $copy setPlacementStatus PLACED
         foreach wired [list $net $input_net] {
             if {[$wired getWire] ne "NULL"} {
                 odb::dbWire_destroy [$wired getWire]
