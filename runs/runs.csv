@@ -63,3 +63,4 @@ retime_1_5_100mhz,2026-12-26,a93a123 layout of fa1f3c7 with the release 1.5 SRAM
 views_1_5_attempt_1,2026-12-26,a93a123 with provisional release 1.5 SRAM views,ECO (extraction refused 6922 faults),-1.992,-108.29,-0.224,,,,
 mend_layout_l6,2026-12-27,85ba81a,sign-off (release runs W80 and W100; extracted by sign-off),0.007,0.00,0.081,,0,49194,544745
 release_1_5_clean,2026-12-27,122d92b,make signoff from a clean checkout and --release,0.007,0.00,0.081,,0,49194,544745
+clock_slew_x1,2026-12-27,97d7c45,sign-off (release runs X80 and X100; extracted by sign-off),0.007,0.00,0.081,,0,49202,544870

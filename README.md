@@ -16,10 +16,21 @@ setup target by 28 ps.** The layout of the register port's reset mend
 views, an SRAM read, against the 80 MHz grade's +0.20 ns target
 (`runs/signoff_1_5.rst`, run R80; `signoff/pending`,
 `setup_80mhz_target`). The flow and the sign-off still read release 1.4's
-SRAM views (`sram/measured.json`), on which the same layout gives
-+0.287 ns at 80 MHz and +0.007 ns at 100 MHz (both grades SIGNOFF PASS with the release bars, runs W80 and W100).
+SRAM views (`sram/measured.json`), on which that layout gives
++0.287 ns at 80 MHz and +0.007 ns at 100 MHz (both grades SIGNOFF PASS with
+the release bars, runs W80 and W100), as does the layout that the main
+branch now builds (runs X80 and X100). That layout was not timed on release
+1.5's views.
 
-Release 1.5 so far holds two changes. The register port no longer lets a
+The layout that the main branch builds (commit 97d7c45's flow) holds
+every clock pin under the constraints' 200 ps clock-path limit on sign-off's
+own extraction too: on the layout before it, sign-off's parasitics put five
+pins of one far-reaching branch at 202 ps, where the flow's read 189 ps.
+The closing ECO now splits such branches, and an own check runs the clock
+check on sign-off's parasitics (`runs/clock_slew_1_5.rst`). Both grades
+pass the release bars on it (runs X80 and X100).
+
+Release 1.5 so far holds three changes. The register port no longer lets a
 reset split one decision between its flops: a core reset just before the
 acknowledge edge could repeat a write after the reset and lose the next
 one (finding C-1 of `doc/design_review.rst`; `runs/reg_reset_race.rst`).
@@ -27,7 +38,9 @@ The RTL change needed a new layout, which the closing ECO closes at 100 MHz
 by moving late clock leaves (runs L1 to L6 of `runs/signoff_1_5.rst`). The
 256 x 32 SRAM macro was measured again on a checked basis
 (`runs/sram_characterization_1_5.rst`); its views stand in
-`sram/measured_1_5.json`, but the flow does not read them yet.
+`sram/measured_1_5.json`, but the flow does not read them yet. The closing
+ECO splits far-reaching clock branches that sign-off's extraction would put
+over the clock-path slew limit (above).
 
 Release 1.4, signed off at both grades on its own measured views, builds
 from commit fa1f3c7. One RTL, one layout and one GDS serve two speed grades
@@ -38,32 +51,36 @@ integration with the views in `views/` and the notes in
 
 ![Routed layout of the stabilizer](doc/images/stabilizer.png)
 
-(Picture: the layout of commit 85ba81a, the register port's mend, closed at
-10 ns.)
+(Picture: the layout of commit 97d7c45, closed at 10 ns.)
 
-## Release 1.5: the layout of the register port's mend
+## Release 1.5: the layout of commit 97d7c45
 
-Figures of the layout of commit 85ba81a (run L6 of `runs/signoff_1_5.rst`),
-from the release runs W80 and W100 (`make signoff-run
-SIGNOFF_ARGS=--release THREADS=8`, commits 663e5f7 and 6957d36); release 1.4's (run S, commit b1db4ac) in brackets.
+Figures of the layout of commit 97d7c45 (run X1 of `runs/clock_slew_1_5.rst`:
+the register port's mend, with the closing ECO's split of far-reaching
+clock branches), from the release runs X80 and X100 (`make signoff
+SIGNOFF_ARGS=--release THREADS=8` on commit 97d7c45's build); release 1.4's
+(run S, commit b1db4ac) in brackets. The layout of commit 85ba81a (runs W80
+and W100 of `runs/signoff_1_5.rst`) gave the same slacks.
 
 | Target | 80 MHz grade (`signoff/stabilizer.toml`) | 100 MHz grade (`signoff/stabilizer_100mhz.toml`) |
 |---|---|---|
-| Whole sign-off and release bars | **SIGNOFF PASS**, 32 passed: faults 9 of 9 (the reset race bench's among them), record 18 of 18 | **SIGNOFF PASS**, 30 passed |
+| Whole sign-off and release bars | **SIGNOFF PASS**, 32 passed: faults 9 of 9 (the reset race bench's among them), record 18 of 18; own checks 8 of 8 | **SIGNOFF PASS**, 30 passed |
 | Clock at `clk` | 12.5 ns, 50/50 | 10 ns, 38/62 |
 | Setup at ss | +0.287 ns (target at least +0.20: met) [+0.297] | **+0.007 ns**, an engine adder path, on one placement draw [+0.297] |
 | Hold at ff, and at tt | +0.081 ns (target at least +0.07: met) [+0.075]; +0.102 ns at tt [+0.100] | the same |
 | SRAM clock low phase, nominal waveform | +0.647 ns at ss [+0.664] | +0.597 ns at ss [+0.614] |
-| Port skew at ss | 0.334 ns against 0.5 ns (func), 0.404 ns against 1.5 ns (shift) [0.433] | the same |
-| Power on the workload | 108.9 mW (target at most 113): clock network 18.5, sequential 18.9, combinational 19.2, SRAMs 52.4, leakage 1.1 [111.3] | 135.8 mW [138.8] |
+| Port skew at ss | 0.332 ns against 0.5 ns (func), 0.406 ns against 1.5 ns (shift) [0.433] | the same |
+| Clock-path slew at ss, own clock check (limit 200 ps) | worst 194 ps on sign-off's extraction, 196 ps on the flow's; none over in any of the nine sessions on either | the same |
+| Power on the workload | 109.0 mW (target at most 113): clock network 18.5, sequential 18.9, combinational 19.2, SRAMs 52.4, leakage 1.1 [111.3] | 135.9 mW [138.8] |
 | Static IR drop, at most 3% a rail | 0.51% [0.53%] | 0.64% [0.66%] |
 | DRC, LVS, router | clean | the same |
 | Coverage, mutants | lines 100%, branches 99.3%; mutants 96.7%, control 95.0% | the same |
-| On release 1.5's SRAM views (runs R80, R100) | **+0.172 ns** setup (target +0.20: **missed** by 28 ps), hold +0.084 ns | +0.007 ns, hold +0.084 ns |
+| On release 1.5's SRAM views (runs R80, R100, layout of commit 85ba81a) | **+0.172 ns** setup (target +0.20: **missed** by 28 ps), hold +0.084 ns | +0.007 ns, hold +0.084 ns |
 
 Shared by both grades: the 3:2 die of 2,127.48 x 1,418.32 um with ten
 macros at their places and all 163 signal pins at release 1.1's shapes,
-38,706 synthesized cells, 544,740 um2 of cells [561,711], 3.14 m of wire.
+38,706 synthesized cells, 49,202 placed, 544,870 um2 of cells [561,711],
+3.14 m of wire.
 The register port's reset race bench (`make reg-reset-race`) passes 8 of 8
 runs, and fails on the earlier register port (planted fault
 `acknowledge_reset_race`).
@@ -129,19 +146,33 @@ cannot finish on this netlist (below).
 
 ## Status
 
-The main branch builds the layout of the register port's mend. Its figures
-above come from the release runs W80 and W100 of `runs/signoff_1_5.rst`, on
-commits 663e5f7 (80 MHz) and 6957d36 (100 MHz; it changed only a record).
-`make signoff SIGNOFF_ARGS=--release THREADS=8` from a clean checkout of
-commit 122d92b rebuilt the same layout (the same DEF) and views in about
-10 minutes and passed both grades' release bars and the own checks 7 of 7
-in 57 minutes (run V15). Release 1.4
+The main branch builds the layout of commit 97d7c45 (the same DEF from
+every later commit). Its figures above come from the release runs X80 and
+X100 of `runs/clock_slew_1_5.rst`, on commit 97d7c45's build; the own
+checks passed 8 of 8 after them. The layout before it (commit 85ba81a's)
+passed both grades' release bars in runs W80, W100 and, from a clean
+checkout of commit 122d92b, V15 (`runs/signoff_1_5.rst`). Release 1.4
 builds from commit fa1f3c7: both grades passed the whole sign-off (run S)
 and the release bars (runs T and U) on release 1.4's measured SRAM views,
 and `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
 commit passed both grades (run V).
 
 Closed in release 1.5 so far:
+
+- The clock-path slew limit on sign-off's extraction
+  (`stabilizer:electrical:slew/func/ss_100C_1v60` and
+  `slew/shift/ss_100C_1v60`, both grades): on the layout of commit 9acbd73
+  five pins of `clknet_leaf_59_clknet_clock_tap_0` read 202 ps there
+  against the constraints' 200 ps, and the sign-off command's slew items,
+  which hold clock pins only to the general limits, passed. The closing
+  ECO now gives each clock buffer's net that reaches farther than 200 um
+  and is over 180 ps on the flow's extraction a stronger cell or a copy
+  beside it for its far group of loads, where the net above has the room;
+  on the new layout no clock pin is over 200 ps on either extraction (worst
+  194 ps on sign-off's). `make check-clocks-signoff-extraction`, an own
+  check, runs the clock check on sign-off's parasitics and fails on the
+  earlier layout; `make compare-clock-extraction` compares the two
+  extractions pin by pin (`runs/clock_slew_1_5.rst`).
 
 - The register port's resets: no reset clears, between clock edges, a flop
   whose output reaches flops that it does not clear, other than through a
@@ -184,13 +215,19 @@ Closed in release 1.5 so far:
 
 Open in release 1.5:
 
+- Six far-reaching clock nets stay over the closing ECO's 180 ps for them
+  on the flow's extraction (five because the net above had no room for a
+  copy). The margins come from one layout's comparison of the two
+  extractions, and only the own check on sign-off's parasitics, after a
+  whole sign-off run, would show a later layout's nets differing by more.
+
 - **The 80 MHz setup target on release 1.5's SRAM views**: +0.172 ns
   against +0.20 ns at ss on this layout (run R80; +0.183 ns on release 1.4's
   layout), and the flow does not read those views yet, since a placement on
   them stopped the equivalence step's merge of clock-gate copies and the
   layout rebuilt for them did not route (attempt 1).
 - The 100 MHz grade's setup margin is 7 ps (+0.007 ns) on one placement
-  draw; the flow's own extraction reads -0.144 ns there, and no second draw
+  draw; the flow's own extraction reads -0.137 ns there, and no second draw
   was run. The closing ECO judges its clock moves on the wires extracted
   before them (finding S-6).
 - One control mutant survives in the register port (`port_request` stuck at
@@ -285,7 +322,10 @@ rounds and the final stage.
 1.2's RTL, `make endpoint-families` groups a sign-off run's failing
 endpoints by stage family, `make clock-stages` measures the clock after
 every layout stage, `make clock-nets` lists the clock nets by kind and
-slew, and `make crossing-count` counts the nets across the band by source.
+slew, `make crossing-count` counts the nets across the band by source, and,
+after a whole sign-off run, `make check-clocks-signoff-extraction` runs the
+clock check on sign-off's parasitics and `make compare-clock-extraction`
+compares every clock pin's slew on the two extractions.
 `make sram-wire-load`, `make sram-characterize` (about 5 hours with eight
 decks side by side, each taking 5.2 GB), `make sram-whole` (the whole
 netlist in restarted runs of about an hour each) and `make sram-view-check`
